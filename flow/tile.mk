@@ -52,6 +52,21 @@ define tile_step
 	echo "tile: $(1) took $$(($$(date +%s) - start)) s"
 endef
 
+# Content stamps
+# Each stage depends on a stamp of the content of its inputs and of the
+# settings it uses, not on their dates, because a fresh checkout gives every
+# source a new date while build/ keeps the databases. A stamp is rewritten
+# only when its content changes, so make sees it as old otherwise.
+TILE_STAMPS := $(TILE_BUILD)/stamps
+tile_stamp = $(TILE_STAMPS)/$(1).sha
+
+.PHONY: tile-force
+$(TILE_STAMPS)/%.sha: tile-force
+	@mkdir -p $(TILE_STAMPS)
+	@{ sha256sum $(TILE_INPUTS_$*) && printf '%s\n' $(TILE_SETTINGS_$*); } > $@.new \
+		|| { rm -f $@.new; echo "tile: cannot stamp the inputs of $*"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tile: inputs of $* changed"; fi
+
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-picture tile-check tile-early tile-ci tile-clean
 .PHONY: tile-cts tile-route tile-final tile-final-picture tile-views tile-signoff
 
@@ -65,44 +80,67 @@ tile-final: $(TILE_BUILD)/6_final.gds
 tile-views: $(TILE_VIEWS)/svb_tile.lef
 
 # ORFS does not see a change of its settings, so each synthesis starts clean
-$(TILE_BUILD)/1_synth.odb: $(TILE_RTL) $(TILE_SDC) $(TILE_DESIGN) flow/svb_tile/config.mk flow/tile.mk
+TILE_INPUTS_synth = $(TILE_RTL) $(TILE_SDC) $(TILE_DESIGN) flow/svb_tile/config.mk
+TILE_SETTINGS_synth = "dont_use $(TILE_DONT_USE)" "hierarchical $(TILE_SYNTH_HIERARCHICAL)" \
+	"threads $(TILE_THREADS)" "flow $(FLOW_HOME)"
+
+$(TILE_BUILD)/1_synth.odb: $(call tile_stamp,synth)
 	rm -rf $(TILE_ORFS)
 	$(call tile_step,synthesis,1_synth,$(TILE_ORFS_MAKE) synth)
 	cp $(TILE_SYNTH_DIR)/1_2_yosys.v $(TILE_BUILD)/1_synth.v
 	python3 scripts/report_cells.py $(TILE_BUILD)/1_synth.v | tee $(TILE_BUILD)/synth_cells.txt
 	cp $(TILE_SYNTH_DIR)/1_synth.odb $@
 
-$(TILE_BUILD)/2_1_floorplan.odb: $(TILE_BUILD)/1_synth.odb flow/svb_tile/floorplan.tcl flow/svb_tile/load.tcl
+TILE_INPUTS_floorplan = flow/svb_tile/floorplan.tcl flow/svb_tile/load.tcl
+TILE_SETTINGS_floorplan = "dont_use $(TILE_DONT_USE)" "threads $(TILE_THREADS)"
+
+$(TILE_BUILD)/2_1_floorplan.odb: $(TILE_BUILD)/1_synth.odb $(call tile_stamp,floorplan)
 	$(call tile_step,floorplan,2_1_floorplan,$(TILE_OPENROAD) flow/svb_tile/floorplan.tcl)
 
-$(TILE_BUILD)/2_2_pdn.odb: $(TILE_BUILD)/2_1_floorplan.odb flow/svb_tile/pdn.tcl flow/svb_tile/load.tcl
+TILE_INPUTS_pdn = flow/svb_tile/pdn.tcl flow/svb_tile/load.tcl
+
+$(TILE_BUILD)/2_2_pdn.odb: $(TILE_BUILD)/2_1_floorplan.odb $(call tile_stamp,pdn)
 	$(call tile_step,power grid,2_2_pdn,$(TILE_OPENROAD) flow/svb_tile/pdn.tcl)
 
-$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_2_pdn.odb flow/svb_tile/place.tcl flow/svb_tile/load.tcl $(TILE_SDC)
+TILE_INPUTS_place = flow/svb_tile/place.tcl flow/svb_tile/load.tcl $(TILE_SDC)
+TILE_SETTINGS_place = "dont_use $(TILE_DONT_USE)" "threads $(TILE_THREADS)"
+
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_2_pdn.odb $(call tile_stamp,place)
 	$(call tile_step,placement,3_place,$(TILE_OPENROAD) flow/svb_tile/place.tcl)
 	@grep -E "^(tns|wns|worst slack)" $(TILE_LOGS)/3_place.log
 
 # Back end
 # Every stage from the tree on reads both corners (corners.tcl).
 TILE_CORNERS := flow/svb_tile/corners.tcl $(TILE_SDC)
+TILE_BACK_SETTINGS = "dont_use $(TILE_DONT_USE)" "threads $(TILE_THREADS)"
+TILE_INPUTS_cts = flow/svb_tile/cts.tcl $(TILE_CORNERS)
+TILE_SETTINGS_cts = $(TILE_BACK_SETTINGS)
+TILE_INPUTS_grt = flow/svb_tile/grt.tcl $(TILE_CORNERS)
+TILE_SETTINGS_grt = $(TILE_BACK_SETTINGS)
+TILE_INPUTS_route = flow/svb_tile/route.tcl $(TILE_CORNERS)
+TILE_SETTINGS_route = $(TILE_BACK_SETTINGS)
+TILE_INPUTS_eco = flow/svb_tile/eco.tcl $(TILE_CORNERS)
+TILE_SETTINGS_eco = $(TILE_BACK_SETTINGS)
+TILE_INPUTS_final = flow/svb_tile/finish.tcl $(TILE_CORNERS)
+TILE_SETTINGS_final = $(TILE_BACK_SETTINGS)
 
-$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb flow/svb_tile/cts.tcl $(TILE_CORNERS)
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(call tile_stamp,cts)
 	$(call tile_step,clock tree,4_cts,$(TILE_OPENROAD) flow/svb_tile/cts.tcl)
 	@grep -E "^cts" $(TILE_LOGS)/4_cts.log
 
-$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/svb_tile/grt.tcl $(TILE_CORNERS)
+$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(call tile_stamp,grt)
 	$(call tile_step,global route,5_1_grt,$(TILE_OPENROAD) flow/svb_tile/grt.tcl)
 	@grep -E "^grt" $(TILE_LOGS)/5_1_grt.log
 
-$(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb flow/svb_tile/route.tcl $(TILE_CORNERS)
+$(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb $(call tile_stamp,route)
 	$(call tile_step,detailed route,5_2_route,$(TILE_OPENROAD) flow/svb_tile/route.tcl)
 	@grep -E "^route" $(TILE_LOGS)/5_2_route.log
 
-$(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/5_2_route.odb flow/svb_tile/eco.tcl $(TILE_CORNERS)
+$(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/5_2_route.odb $(call tile_stamp,eco)
 	$(call tile_step,routed repair,5_3_eco,$(TILE_OPENROAD) flow/svb_tile/eco.tcl)
 	@grep -E "^eco" $(TILE_LOGS)/5_3_eco.log
 
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_3_eco.odb flow/svb_tile/finish.tcl $(TILE_CORNERS)
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_3_eco.odb $(call tile_stamp,final)
 	$(call tile_step,fill and final database,6_final,$(TILE_OPENROAD) flow/svb_tile/finish.tcl)
 	@grep -E "^finish" $(TILE_LOGS)/6_final.log
 
@@ -133,7 +171,10 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb
 # Views for the top
 # Each timing view is written in a session with one corner, since with
 # several loaded every view gets the slow corner's clock-to-output.
-$(TILE_VIEWS)/svb_tile.lef: $(TILE_BUILD)/6_final.odb flow/svb_tile/views.tcl flow/svb_tile/views.sdc
+TILE_INPUTS_views = flow/svb_tile/views.tcl flow/svb_tile/views.sdc
+TILE_SETTINGS_views = "threads $(TILE_THREADS)"
+
+$(TILE_VIEWS)/svb_tile.lef: $(TILE_BUILD)/6_final.odb $(call tile_stamp,views)
 	@mkdir -p $(TILE_VIEWS)
 	$(call tile_step,abstract,views_lef,env $(TILE_ENV) TILE_VIEW=lef $(TILE_RUN) flow/svb_tile/views.tcl)
 	$(call tile_step,slow timing view,views_slow,env $(TILE_ENV) TILE_VIEW=slow $(TILE_RUN) flow/svb_tile/views.tcl)
