@@ -30,7 +30,7 @@ report_stage cts-tree
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 15 -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 16
 puts "cts: repair done"
 
 # Legalise

@@ -20,7 +20,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # Repair setup, then hold at both corners
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 14
 global_route -start_incremental
 connect_supplies
 detailed_placement
