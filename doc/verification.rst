@@ -157,3 +157,18 @@ Own checks
      - utilization, pin sides and equal slot offsets, routing layers, scan
        chains of the placed tile
      - a pin moved by one track, an opened scan input
+   * - ``scripts/check_top.py``
+     - the top against the routed tile's database: channels of at most
+       10 um between neighbouring tiles and between the rows, east and west
+       tile pins at zero offset on one net, tiles R0 on the row, site and
+       0.432 x 2.16 um grid, banks in face-to-face pairs, the notch found
+       from the die outline and kept clear of instances, rows, pins and
+       power shapes (and of signal wires with ``--routed``), port edges and
+       layers, pin and power shapes inside the die, SLVT at most 32% of the
+       logic and clock cells of the top and eight tiles, signals on M7 and
+       below. It reports the tile's utilization.
+     - ``u_tile_s3`` moved one site east, ``u_tile_n1`` moved one row north
+       (720 pin pairs 270 nm apart), bank 6 turned MY, a rectangular die
+       (no notch found), a signal wire on M8 and one in the notch, a buffer
+       moved into the notch. It first found the M9 supply pins 9 nm and the
+       north edge's rails and vias up to 23 nm beyond the die.
