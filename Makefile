@@ -44,19 +44,68 @@ latency:
 # Steps of CI, in order
 CI_STEPS := top-sources tile-sources reset-x latency tile-ci tile-scan top-early
 
-# Run every step, then fail if any step failed
-ci:
+# Run every step of a list, then fail if any step failed
+# $(1) label, $(2) steps
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
+	for step in $(2); do \
+		echo "$(1): $$step"; \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); \
-			echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+			echo "$(1): $$step passed in $$(($$(date +%s) - start)) s"; \
 		else \
 			failed=$$((failed + 1)); \
-			echo "ci: $$step FAILED after $$(($$(date +%s) - start)) s"; \
+			echo "$(1): $$step FAILED after $$(($$(date +%s) - start)) s"; \
 		fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+ci:
+	$(call run_steps,ci,$(CI_STEPS))
+
+# Hand-off views of both levels
+# Every file is copied from the routed databases of its level, and the
+# tile's timing views were each written in a session with one corner.
+HANDOFF := build/handoff
+
+.PHONY: views signoff
+
+views: tile-views tile-final top-final top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/svb_tile $(HANDOFF)/svb
+	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/svb_tile/svb_tile.gds
+	cp $(TILE_BUILD)/6_final.spef $(HANDOFF)/svb_tile/svb_tile.spef
+	cp $(addprefix $(TILE_VIEWS)/svb_tile,.lef .v _slow.lib _typ.lib _fast.lib) $(HANDOFF)/svb_tile/
+	cp $(TILE_SDC) $(HANDOFF)/svb_tile/svb_tile.sdc
+	cp flow/svb_tile/views.sdc $(HANDOFF)/svb_tile/svb_tile_views.sdc
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/svb/svb.gds
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/svb/svb.spef
+	cp $(TOP_BUILD)/views/svb.lef $(TOP_BUILD)/views/svb.v $(HANDOFF)/svb/
+	cp $(TOP_SDC) $(HANDOFF)/svb/svb.sdc
+	cd $(HANDOFF) && sha256sum */* > MANIFEST
+	@cat $(HANDOFF)/MANIFEST
+
+# Sign-off of both levels from a clean checkout
+# Each level is built to GDS first, then every check runs even when an
+# earlier one fails, so that one run reports all that is open.
+SIGNOFF_STEPS := tile-signoff top-signoff flat-timing top-check tile-check tile-scan-final top-scan-final \
+	reset-x latency
+
+signoff: views
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+# Checks of the routed levels
+.PHONY: tile-scan-final top-scan-final flat-timing top-check
+
+# Scan shift through the routed tile's four chains
+tile-scan-final: $(TILE_BUILD)/6_final.odb
+	python3 scripts/scan_shift.py --design $(TILE_DESIGN) --odb $(TILE_BUILD)/6_final.odb \
+		--chains 4 --out build/checks/scan_tile_final --threads 4
+
+# Scan shift through all 40 chains of the routed top, the tiles' own included
+top-scan-final: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb
+	taskset -c $(TOP_CPUS) python3 scripts/scan_shift.py --design design.json --odb $(TOP_BUILD)/6_final.odb \
+		--block svb_tile=$(TILE_BUILD)/6_final.odb --chains 40 --out build/checks/scan_top_final --threads $(TOP_THREADS)

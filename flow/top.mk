@@ -58,7 +58,7 @@ TOP_OPENROAD := env PROJECT_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=
 	taskset -c $(TOP_CPUS) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-early top-scan top-clean top-tile-views
-.PHONY: top-cts top-grt top-route top-final top-signoff
+.PHONY: top-cts top-grt top-route top-final top-signoff top-views
 
 top-synth: $(TOP_BUILD)/synth/1_synth.odb
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -107,7 +107,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(call top_stamp,place)
 	@grep "^place:" $(TOP_BUILD)/logs/3_place.log
 	@cat $(TOP_BUILD)/logs/3_place.odb.time
 	@mkdir -p $(TOP_BUILD)/views
-	python3 flow/svb/abstract.py $(TOP_BUILD)/3_place_abstract.lef $(TOP_BUILD)/3_place.def $(TOP_BUILD)/views/svb.lef
+	python3 flow/svb/abstract.py $(TOP_BUILD)/3_place_abstract.lef $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place.lef
 	klayout -zz -r flow/svb/picture.py -rd placed=$(TOP_BUILD)/3_place.def \
 		-rd lefs=$(TOP_PICTURE_LEFS) -rd out=$(TOP_BUILD)/reports/place/layout.png > $(TOP_BUILD)/logs/picture.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
@@ -130,6 +130,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-final: $(TOP_BUILD)/6_final.gds
+top-views: $(TOP_BUILD)/views/svb.lef
 
 TOP_INPUTS_cts = flow/svb/cts.tcl $(TOP_CORNERS)
 $(call top_stamp,cts): $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
@@ -187,6 +188,15 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(call top_stamp,gds)
 		|| { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
 	@if grep -q "ERROR" $(TOP_BUILD)/logs/6_gds.log; then grep "ERROR" $(TOP_BUILD)/logs/6_gds.log; rm -f $@; exit 1; fi
 	@cat $(TOP_BUILD)/logs/6_final.gds.time
+
+# Views of the routed top
+TOP_INPUTS_views = flow/svb/views.tcl flow/svb/abstract.py
+
+$(TOP_BUILD)/views/svb.lef: $(TOP_BUILD)/6_final.odb $(call top_stamp,views)
+	@echo "top: views"
+	@mkdir -p $(TOP_BUILD)/views
+	$(TOP_OPENROAD) flow/svb/views.tcl > $(TOP_BUILD)/logs/views.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/views.log; exit 1; }
+	python3 flow/svb/abstract.py $(TOP_BUILD)/6_final_abstract.lef $(TOP_BUILD)/6_final.def $@
 
 # Whole sign-off run of the routed top
 top-signoff: $(TOP_BUILD)/6_final.gds

@@ -25,6 +25,8 @@ if {$view eq "lef"} {
     puts -nonewline $file $text
     close $file
     puts "views: $views/svb_tile.lef"
+    write_verilog $views/svb_tile.v
+    puts "views: $views/svb_tile.v"
     exit
 }
 
