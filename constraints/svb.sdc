@@ -52,6 +52,11 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Hold the outputs to the cells' slew limit
+# Without it the flow left a 300 um wire from a tile's scan output to its
+# port unbuffered, at 1.5 ns of slew.
+set_max_transition 320 [all_outputs]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
