@@ -341,7 +341,7 @@ set gate_stage 30.0
 set gate_trims 0
 time_trunk
 dict for {gate lead} [gate_leads] {
-    set count [expr {int($lead / $gate_stage)}]
+    set count [expr {int(round($lead / $gate_stage))}]
     set clock_pin [[$block findInst $gate] findITerm CLK]
     for {set stage 0} {$stage < $count} {incr stage} {
         set net [$clock_pin getNet]
@@ -361,9 +361,80 @@ dict for {gate lead} [gate_leads] {
 puts [format "cts: %d trim stages before clock gates, gated registers now %.1f to %.1f ps ahead of the mean" \
     $gate_trims [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
+# Delay the leaves of the register trees that arrive early
+# The tree builder balances each gated net by levels alone, so leaves of one
+# net that lie far apart differ by up to 90 ps. Every leaf net whose
+# registers arrive more than half a stage before the target gets a buffer
+# between its driver and its loads, round after round. The target is the
+# 90th percentile of the registers' arrivals, because a few late gated groups
+# would otherwise set it for all. The SRAMs stay ahead of the trims, since
+# their inputs need 50 ps of hold and their read paths gain the time.
+proc leaf_arrivals {} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set leaves {}
+    set all {}
+    dict for {pin corners} $pins {
+        set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+        set time [expr {[dict get $corners slow] * 1e12}]
+        dict lappend leaves [$net getName] $time
+        lappend all $time
+    }
+    return [list $leaves [lsort -real $all]]
+}
+proc add_leaf_stage {net_name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend loads $iterm
+        }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set master [expr {[llength $loads] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    set output [add_buffer clock_leaf_trim_$::leaf_trims $master $x $y $net]
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+    incr ::leaf_trims
+    foreach iterm $loads {
+        $iterm connect $output
+    }
+    return [$output getName]
+}
+set leaf_trims 0
+set leaf_stage 20.0
+time_trunk
+lassign [leaf_arrivals] leaves all
+set leaf_target [lindex $all [expr {int(0.9 * [llength $all])}]]
+puts [format "cts: registers %.1f to %.1f ps before leaf trims, target %.1f ps" [lindex $all 0] [lindex $all end] $leaf_target]
+set renamed {}
+for {set round 0} {$round < 8} {incr round} {
+    set added 0
+    dict for {name times} $leaves {
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {$leaf_target - $mean > $leaf_stage / 2} {
+            add_leaf_stage $name
+            incr added
+        }
+    }
+    if {$added == 0} {
+        break
+    }
+    connect_supplies
+    detailed_placement
+    time_trunk
+    lassign [leaf_arrivals] leaves all
+    puts [format "cts: leaf trim round %d added %d stages, registers %.1f to %.1f ps" $round $added [lindex $all 0] [lindex $all end]]
+}
+puts [format "cts: %d leaf trim stages, registers now %.1f to %.1f ps" $leaf_trims [lindex $all 0] [lindex $all end]]
+
 # Balance the tiles against the top's registers at the slow corner
 # One stage is timed first, and the rest of the difference is then made up
-# in whole stages.
+# in whole stages, one at a time once the stages come out shorter than the
+# first.
 set lead [time_trunk]
 puts [format "cts: tiles lead the top's registers by %.1f ps" $lead]
 if {abs($lead) > 10} {
@@ -380,7 +451,7 @@ if {abs($lead) > 10} {
         add_trim $side
     }
     set lead [time_trunk]
-    if {abs($lead) > $stage / 2} {
+    while {abs($lead) > $stage / 2 && $trims < 12} {
         add_trim [expr {$lead > 0 ? "tiles" : "strip"}]
         set lead [time_trunk]
     }
@@ -405,6 +476,7 @@ estimate_parasitics -placement
 report_clock_skew -setup -include_internal_latency
 report_clock_skew -hold -include_internal_latency
 report_stage cts-tree
+write_db $build/4_1_tree.odb
 
 # Repair setup, then hold at both corners
 # Hold repair stops early on its first call here, so it is called until the
