@@ -42,8 +42,8 @@ notch starts 5 um east of ``u_tile_n2`` and at the north row's lower edge.
 
 The notch is kept free on every layer. Placement and routing blockages cover
 it in the database, no pin, strap or row reaches it, and the top's abstract
-(``build/svb/views/svb.lef``) has no shape in it and names it in its
-``notch`` property.
+(``build/svb/views/svb.lef``, from ``make top-views``) has no shape in it
+and names it in its ``notch`` property.
 
 Strip
 -----
@@ -199,7 +199,18 @@ branch, with the tiles and SRAMs taken off the clock. Each SRAM clock pin
 then hangs on the nearest leaf buffer. The tree builder clocks each clock
 gate as early as a register, so that the gate's own registers come a
 subtree late. Every gate whose registers arrive more than 30 ps before the
-mean gets a BUFx4 before its clock pin for each 30 ps.
+mean gets a BUFx4 before its clock pin for each 30 ps, rounded to the
+nearest stage.
+
+The tree builder balances each gated net by its levels alone, so the leaves
+of one net that lie far apart can differ by 90 ps (the feeder's middle
+registers sit in two groups about 130 um apart). Every leaf net whose
+registers arrive more than 10 ps before a target then gets a buffer (BUFx8,
+or BUFx4 for eight loads or fewer) between its driver and its registers,
+round after round until none is early. The target is the 90th percentile of
+the registers' arrivals at SS. The SRAM clock pins stay on the leaf's
+original net, ahead of the trims, because their inputs need 50 ps of hold
+and their read paths gain the time.
 
 A tile's registers arrive at its clock pin plus its insertion delay, which
 is taken as the midpoint of the shortest and longest clock path in its
@@ -257,7 +268,7 @@ Each stage reads the database of the one before and writes its own under
    * - ``make top-pdn``
      - ``2_pdn.odb``: the power grid
    * - ``make top-place``
-     - ``3_place.odb``, ``3_place.def``, the abstract ``views/svb.lef``,
+     - ``3_place.odb``, ``3_place.def``, the placed abstract ``3_place.lef``,
        timing reports and ``reports/place/layout.png``
    * - ``make top-early``
      - the early sign-off run on the placed top, in ``signoff/early``

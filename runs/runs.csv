@@ -22,3 +22,7 @@ top-cts-1,clock tree,-61.8,-63.1,8.1,,,5165
 top-grt-1,global route,-71.0,-71.0,5.7,0.00,,5234
 top-route-1,detailed route,,,,,,
 top-route-2,detailed route,,,,,,
+top-synth-3,synthesis,,,,,,
+top-place-7,placement,11.7,0.0,-7.9,,,4355
+top-cts-2,clock tree,-4.6,-4.6,5.9,,,
+top-grt-2,global route,-38.1,-44.2,-5.0,,,
