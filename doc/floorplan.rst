@@ -268,7 +268,7 @@ Each stage reads the database of the one before and writes its own under
    * - ``make top-pdn``
      - ``2_pdn.odb``: the power grid
    * - ``make top-place``
-     - ``3_place.odb``, ``3_place.def``, the placed abstract ``3_place.lef``,
+     - ``3_place.odb``, ``3_place.def``, the placed abstract ``views/svb_placed.lef``,
        timing reports and ``reports/place/layout.png``
    * - ``make top-early``
      - the early sign-off run on the placed top, in ``signoff/early``

@@ -107,7 +107,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(call top_stamp,place)
 	@grep "^place:" $(TOP_BUILD)/logs/3_place.log
 	@cat $(TOP_BUILD)/logs/3_place.odb.time
 	@mkdir -p $(TOP_BUILD)/views
-	python3 flow/svb/abstract.py $(TOP_BUILD)/3_place_abstract.lef $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place.lef
+	python3 flow/svb/abstract.py $(TOP_BUILD)/3_place_abstract.lef $(TOP_BUILD)/3_place.def $(TOP_BUILD)/views/svb_placed.lef
 	klayout -zz -r flow/svb/picture.py -rd placed=$(TOP_BUILD)/3_place.def \
 		-rd lefs=$(TOP_PICTURE_LEFS) -rd out=$(TOP_BUILD)/reports/place/layout.png > $(TOP_BUILD)/logs/picture.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
@@ -196,7 +196,7 @@ $(TOP_BUILD)/views/svb.lef: $(TOP_BUILD)/6_final.odb $(call top_stamp,views)
 	@echo "top: views"
 	@mkdir -p $(TOP_BUILD)/views
 	$(TOP_OPENROAD) flow/svb/views.tcl > $(TOP_BUILD)/logs/views.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/views.log; exit 1; }
-	python3 flow/svb/abstract.py $(TOP_BUILD)/6_final_abstract.lef $(TOP_BUILD)/6_final.def $@
+	python3 flow/svb/abstract.py $(TOP_BUILD)/views/svb_abstract.lef $(TOP_BUILD)/6_final.def $@
 
 # Whole sign-off run of the routed top
 top-signoff: $(TOP_BUILD)/6_final.gds
