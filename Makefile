@@ -109,3 +109,9 @@ tile-scan-final: $(TILE_BUILD)/6_final.odb
 top-scan-final: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb
 	taskset -c $(TOP_CPUS) python3 scripts/scan_shift.py --design design.json --odb $(TOP_BUILD)/6_final.odb \
 		--block svb_tile=$(TILE_BUILD)/6_final.odb --chains 40 --out build/checks/scan_top_final --threads $(TOP_THREADS)
+
+# Flat timing of the routed top with the routed tile in every copy
+flat-timing: $(TOP_BUILD)/views/svb.lef $(TILE_VIEWS)/svb_tile.lef
+	scripts/flat_timing.sh --top-netlist $(TOP_BUILD)/views/svb.v --top-spef $(TOP_BUILD)/6_final.spef \
+		--tile-netlist $(TILE_VIEWS)/svb_tile.v --tile-spef $(TILE_BUILD)/6_final.spef \
+		--out build/checks/flat --threads $(TOP_THREADS) --cpus $(TOP_CPUS)

@@ -208,7 +208,9 @@ registers sit in two groups about 130 um apart). Every leaf net whose
 registers arrive more than 10 ps before a target then gets a buffer (BUFx8,
 or BUFx4 for eight loads or fewer) between its driver and its registers,
 round after round until none is early. The target is the 90th percentile of
-the registers' arrivals at SS. The SRAM clock pins stay on the leaf's
+the registers' arrivals at SS. A stage that makes its leaf later than the
+latest register before the trims is taken out again, because a large leaf's
+stage is much longer than a small one's. The SRAM clock pins stay on the leaf's
 original net, ahead of the trims, because their inputs need 50 ps of hold
 and their read paths gain the time.
 

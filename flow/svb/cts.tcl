@@ -362,13 +362,16 @@ puts [format "cts: %d trim stages before clock gates, gated registers now %.1f t
     $gate_trims [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
 # Delay the leaves of the register trees that arrive early
-# The tree builder balances each gated net by levels alone, so leaves of one
-# net that lie far apart differ by up to 90 ps. Every leaf net whose
+# The tree builder balances each gated net by its levels alone, so leaves of
+# one net that lie far apart differ by up to 90 ps. Every leaf net whose
 # registers arrive more than half a stage before the target gets a buffer
 # between its driver and its loads, round after round. The target is the
 # 90th percentile of the registers' arrivals, because a few late gated groups
-# would otherwise set it for all. The SRAMs stay ahead of the trims, since
-# their inputs need 50 ps of hold and their read paths gain the time.
+# would otherwise set it for all. A stage whose leaf then ends later than the
+# latest register before the trims is taken out again, and that leaf is left
+# alone, because a large leaf's stage is far longer than a small one's. The
+# SRAMs stay ahead of the trims, since their inputs need 50 ps of hold and
+# their read paths gain the time.
 proc leaf_arrivals {} {
     lassign [::clock_arrival::measure core_clk] name pins means
     set leaves {}
@@ -396,40 +399,68 @@ proc add_leaf_stage {net_name} {
     foreach iterm $loads {
         $iterm disconnect
     }
-    set output [add_buffer clock_leaf_trim_$::leaf_trims $master $x $y $net]
+    set name clock_leaf_trim_$::leaf_trims
+    set output [add_buffer $name $master $x $y $net]
     set ::trunk_nets [lrange $::trunk_nets 0 end-1]
     incr ::leaf_trims
     foreach iterm $loads {
         $iterm connect $output
     }
-    return [$output getName]
+    return [list $name [$output getName] $net_name]
+}
+proc remove_leaf_stage {name output_name input_name} {
+    set block [ord::get_db_block]
+    set output [$block findNet $output_name]
+    set input [$block findNet $input_name]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $output
 }
 set leaf_trims 0
+set leaf_removed 0
 set leaf_stage 20.0
+set leaf_frozen {}
 time_trunk
 lassign [leaf_arrivals] leaves all
 set leaf_target [lindex $all [expr {int(0.9 * [llength $all])}]]
+set leaf_ceiling [lindex $all end]
 puts [format "cts: registers %.1f to %.1f ps before leaf trims, target %.1f ps" [lindex $all 0] [lindex $all end] $leaf_target]
-set renamed {}
 for {set round 0} {$round < 8} {incr round} {
-    set added 0
+    set added {}
     dict for {name times} $leaves {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        if {$leaf_target - $mean > $leaf_stage / 2} {
-            add_leaf_stage $name
-            incr added
+        if {$name ni $leaf_frozen && $leaf_target - $mean > $leaf_stage / 2} {
+            lappend added [add_leaf_stage $name]
         }
     }
-    if {$added == 0} {
+    if {[llength $added] == 0} {
         break
     }
+    time_trunk
+    lassign [leaf_arrivals] leaves all
+    set removed 0
+    foreach stage $added {
+        lassign $stage name output input
+        if {[dict exists $leaves $output] && [tcl::mathfunc::max {*}[dict get $leaves $output]] > $leaf_ceiling} {
+            remove_leaf_stage $name $output $input
+            lappend leaf_frozen $input
+            incr removed
+        }
+    }
+    incr leaf_removed $removed
     connect_supplies
     detailed_placement
     time_trunk
     lassign [leaf_arrivals] leaves all
-    puts [format "cts: leaf trim round %d added %d stages, registers %.1f to %.1f ps" $round $added [lindex $all 0] [lindex $all end]]
+    puts [format "cts: leaf trim round %d added %d stages and took out %d, registers %.1f to %.1f ps" \
+        $round [llength $added] $removed [lindex $all 0] [lindex $all end]]
 }
-puts [format "cts: %d leaf trim stages, registers now %.1f to %.1f ps" $leaf_trims [lindex $all 0] [lindex $all end]]
+puts [format "cts: %d leaf trim stages, registers now %.1f to %.1f ps" [expr {$leaf_trims - $leaf_removed}] [lindex $all 0] [lindex $all end]]
 
 # Balance the tiles against the top's registers at the slow corner
 # One stage is timed first, and the rest of the difference is then made up
