@@ -172,3 +172,21 @@ Own checks
        (no notch found), a signal wire on M8 and one in the notch, a buffer
        moved into the notch. It first found the M9 supply pins 9 nm and the
        north edge's rails and vias up to 23 nm beyond the die.
+   * - ``scripts/flat_timing.sh``
+     - OpenSTA on the top's and the tile's netlists, with the top's SPEF and
+       the tile's SPEF read into each of the eight copies, in one session for
+       each corner and mode: no negative setup or hold slack in func and
+       shift at SS and FF, every loaded net annotated, every register
+       clocked, and every neighbour group found and met (the chain hop into
+       each tile, slot 0 of each tile's activation, result and credit links,
+       and the paths inside each tile). At SS the core_clk arrivals spread
+       over at most 80 ps in each tile and 100 ps across the block. A tile
+       whose mean arrival lies more than 20 ps from the mean of the top's
+       registers is a warning.
+     - the top's SPEF given as the tile's (1,468,592 SPEF lines whose net or
+       pin is missing, 256,391 loaded drivers without parasitics), a tile
+       netlist without its credit register (all eight credit groups empty),
+       a time limit of 60 s. On the globally routed top it first found the
+       tiles' registers 50 to 55 ps before the top's, the block's arrivals
+       spread over 170 ps, and the result links of the first two tiles of
+       each row short of hold by up to 34 ps at FF.

@@ -159,7 +159,7 @@ expected() {
         printf '%s\n' "skew,$name" "mean,$name"
     done
     for tile in s0 s1 s2 s3 s4 n0 n1 n2; do
-        echo "offset,u_tile_$tile"
+        printf '%s\n' "offset,u_tile_$tile" "pin,u_tile_$tile" "insertion,u_tile_$tile"
     done
     for row in "s0 s1 s2 s3 s4" "n0 n1 n2"; do
         west=feeder
@@ -265,6 +265,10 @@ awk -F, '
         for (i = 1; i <= count; i++)
             printf "%-28s %10s %10s %10s %10s %6s\n", owners[i], cell("slow,func,skew_" owners[i]), cell("slow,func,mean_" owners[i]),
                 cell("fast,func,skew_" owners[i]), cell("fast,func,mean_" owners[i]), limit["skew_" owners[i]]
+        printf "\n%-28s %10s %10s %10s %10s %6s\n", "tile (func)", "slow pin", "slow tree", "fast pin", "fast tree", ""
+        for (i = 4; i <= count; i++)
+            printf "%-28s %10s %10s %10s %10s\n", owners[i], cell("slow,func,pin_" owners[i]), cell("slow,func,insertion_" owners[i]),
+                cell("fast,func,pin_" owners[i]), cell("fast,func,insertion_" owners[i])
         printf "\n%-28s %10s %10s %6s\n", "tile mean less top mean", "slow", "fast", "limit"
         for (i = 4; i <= count; i++)
             printf "%-28s %10s %10s %6s\n", owners[i], cell("slow,func,offset_" owners[i]), cell("fast,func,offset_" owners[i]), 20

@@ -212,6 +212,23 @@ if {$mode eq "func"} {
     foreach tile $tiles {
         set mean [spread $tile $group_times($tile)]
         figure offset $tile [format %.1f [expr {$mean - $top_mean}]]
+
+        # Split the tile's mean into its clock pin and its own insertion
+        # The pin's arrival is taken at the loads of the tile's core_clk net.
+        set times {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $tile/core_clk]] {
+            if {[get_property $pin direction] eq "input"} {
+                set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+                lappend times [sta::time_sta_ui [lindex [dict values [dict get $arrival core_clk]] 0]]
+            }
+        }
+        if {![llength $times]} {
+            error "no load found on the core_clk net of $tile"
+        }
+        set pin_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        progress [format "%-9s clock pin %.1f ps, mean insertion %.1f ps" $tile $pin_time [expr {$mean - $pin_time}]]
+        figure pin $tile [format %.1f $pin_time]
+        figure insertion $tile [format %.1f [expr {$mean - $pin_time}]]
     }
 }
 
