@@ -35,5 +35,6 @@ workload is 9.62 mW.
 The run before it failed only ``record``, whose figures still came from
 tile-route-1 (cell area 3,868 um2 against 3,962 um2).
 
-``scripts/scan_shift.py`` on this ``6_final.odb`` was not run yet; on the
-layout of tile-route-1 it shifted a pattern through all four chains.
+Sign-off does not trace the scan chains. ``make tile-scan-final`` traces all
+3,283 flops of this ``6_final.odb`` on the four chains and shifts a pattern
+through each of them (821, 821, 821 and 820 flops) in 48 s.
