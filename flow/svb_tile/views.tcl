@@ -21,6 +21,18 @@ if {$view eq "lef"} {
     if {$count != 1} {
         error "views: expected one M6 blockage in the abstract, found $count"
     }
+
+    # Block M1 to M5 up to the outline
+    # The tool leaves the half-micron margins of the core free, and the top's
+    # global route then ran 377 um of M2 along them under the south row.
+    set die [[ord::get_db_block] getDieArea]
+    set outline [format "0 0 %g %g" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+    foreach layer {M1 M2 M3 M4 M5} {
+        set count [regsub "\n    LAYER $layer ;\n     RECT \[^\n\]*;" $text "\n    LAYER $layer ;\n     RECT  $outline ;" text]
+        if {$count != 1} {
+            error "views: expected one $layer blockage in the abstract, found $count"
+        }
+    }
     set file [open $views/svb_tile.lef w]
     puts -nonewline $file $text
     close $file
