@@ -195,8 +195,7 @@ whose minimum-width pins take no wider wire. It is kept out of timing
 repair.
 
 The register tree is built by the tree builder from the end of the strip's
-branch, with the tiles and SRAMs taken off the clock. Each SRAM clock pin
-then hangs on the nearest leaf buffer. The tree builder clocks each clock
+branch, with the tiles and SRAMs taken off the clock. The tree builder clocks each clock
 gate as early as a register, so that the gate's own registers come a
 subtree late. Every gate whose registers arrive more than 30 ps before the
 mean gets a BUFx4 before its clock pin for each 30 ps, rounded to the
@@ -210,9 +209,9 @@ or BUFx4 for eight loads or fewer) between its driver and its registers,
 round after round until none is early. The target is the 90th percentile of
 the registers' arrivals at SS. A stage that makes its leaf later than the
 latest register before the trims is taken out again, because a large leaf's
-stage is much longer than a small one's. The SRAM clock pins stay on the leaf's
-original net, ahead of the trims, because their inputs need 50 ps of hold
-and their read paths gain the time.
+stage is much longer than a small one's. Each SRAM clock pin hangs on the input net of
+the nearest leaf buffer and stays ahead of the trims, because the SRAM's
+inputs need 50 ps of hold and its read paths gain the time.
 
 A tile's registers arrive at its clock pin plus its insertion delay, which
 is taken as the midpoint of the shortest and longest clock path in its

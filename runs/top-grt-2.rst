@@ -44,7 +44,9 @@ Hold
 ----
 
 The hold misses at FF were the SRAM inputs (50 ps of hold in the SRAM's
-view), whose clock pins had moved with their leaf onto the leaf trims:
+view). In the first of the two runs their clock pins had moved with their
+leaf onto the leaf trims. In the second they stayed ahead of the trims, and
+the loader's gated registers still arrived 73 ps before them at FF:
 
 .. code-block:: text
 
@@ -52,4 +54,11 @@ view), whose clock pins had moved with their leaf onto the leaf trims:
    g_bank[6].u_bank.g_macro[0].u_ram/clk   577.9
    -5.0   slack (VIOLATED)
 
-The SRAM clock pins now stay on the leaf's net ahead of its trim.
+.. code-block:: text
+
+   u_loader.bank_data[88]$_DFF_P_/CLK      483.6
+   g_bank[6].u_bank.g_macro[0].u_ram/clk   556.8
+   -2.3   slack (VIOLATED), after four hold buffers
+
+Each SRAM now takes the input net of its nearest leaf buffer, one buffer
+ahead of that leaf's registers.

@@ -91,7 +91,10 @@ puts "cts: register trees built"
 odb::dbBox_destroy [lindex [$port_pin getBoxes] 0]
 odb::dbBox_create $port_pin $port_layer {*}$port_corners
 
-# Hang each SRAM on the nearest leaf of the register tree
+# Hang each SRAM ahead of the nearest leaf of the register tree
+# Each SRAM takes the input net of the nearest leaf buffer, one buffer ahead
+# of that leaf's registers, because its inputs need 50 ps of hold and the
+# loader's gated registers that drive them arrive early.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
@@ -127,8 +130,9 @@ foreach iterm $sram_pins {
     if {$best eq ""} {
         error "cts: no leaf of the core_clk tree for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "cts: %s on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    set parent [[[$best getFirstOutput] getInst] findITerm A]
+    $iterm connect [$parent getNet]
+    puts [format "cts: %s on %s, %.1f um away" [[$iterm getInst] getName] [[$parent getNet] getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Add a clock buffer on a new net
@@ -441,6 +445,8 @@ for {set round 0} {$round < 8} {incr round} {
     if {[llength $added] == 0} {
         break
     }
+    connect_supplies
+    detailed_placement
     time_trunk
     lassign [leaf_arrivals] leaves all
     set removed 0
@@ -453,8 +459,6 @@ for {set round 0} {$round < 8} {incr round} {
         }
     }
     incr leaf_removed $removed
-    connect_supplies
-    detailed_placement
     time_trunk
     lassign [leaf_arrivals] leaves all
     puts [format "cts: leaf trim round %d added %d stages and took out %d, registers %.1f to %.1f ps" \
