@@ -92,9 +92,11 @@ odb::dbBox_destroy [lindex [$port_pin getBoxes] 0]
 odb::dbBox_create $port_pin $port_layer {*}$port_corners
 
 # Hang each SRAM ahead of the nearest leaf of the register tree
-# Each SRAM takes the input net of the nearest leaf buffer, one buffer ahead
-# of that leaf's registers, because its inputs need 50 ps of hold and the
-# loader's gated registers that drive them arrive early.
+# Each SRAM gets a BUFx4 of its own on the input net of the nearest leaf
+# buffer, which clocks it ahead of that leaf's registers, because its inputs
+# need 50 ps of hold and the loader's gated registers that drive them arrive
+# early. Hung on that net directly, two SRAMs slowed the leaves beside them
+# by 100 ps.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
@@ -114,6 +116,7 @@ foreach inst [$block getInsts] {
         lappend leaves [list $inst $net]
     }
 }
+set sram_buffers {}
 foreach iterm $sram_pins {
     lassign [centre [$iterm getBBox]] pin_x pin_y
     set best {}
@@ -130,9 +133,18 @@ foreach iterm $sram_pins {
     if {$best eq ""} {
         error "cts: no leaf of the core_clk tree for [[$iterm getInst] getName]"
     }
-    set parent [[[$best getFirstOutput] getInst] findITerm A]
-    $iterm connect [$parent getNet]
-    puts [format "cts: %s on %s, %.1f um away" [[$iterm getInst] getName] [[$parent getNet] getName] [ord::dbu_to_microns $best_distance]]
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set name clock_sram_[llength $sram_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[lmap value [centre [$iterm getBBox]] {expr {int($value)}}]
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers $buffer
+    $iterm connect $output
+    puts [format "cts: %s on %s behind %s, %.1f um away" [[$iterm getInst] getName] $name [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Add a clock buffer on a new net
