@@ -115,3 +115,8 @@ flat-timing: $(TOP_BUILD)/views/svb.lef $(TILE_VIEWS)/svb_tile.lef
 	scripts/flat_timing.sh --top-netlist $(TOP_BUILD)/views/svb.v --top-spef $(TOP_BUILD)/6_final.spef \
 		--tile-netlist $(TILE_VIEWS)/svb_tile.v --tile-spef $(TILE_BUILD)/6_final.spef \
 		--out build/checks/flat --threads $(TOP_THREADS) --cpus $(TOP_CPUS)
+
+# Layout checks of the routed top against the floorplan targets
+top-check: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb
+	openroad -python -no_splash -exit -threads 2 scripts/check_top.py --top $(TOP_BUILD)/6_final.odb \
+		--tile $(TILE_BUILD)/6_final.odb --routed

@@ -482,3 +482,15 @@ first stage of a synchroniser.
 
 ``scan_out`` is numbered alike. In the RTL the scan outputs are tied to 0, and
 the flow stitches the chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ba9531d, the last change that a report called
+for (the feeder's input clock gate now takes its enable from registers
+alone). The tile was built from it to GDS and signed off, the top was taken
+through global routing with no overflow, and the testbench covers every line
+and all branches but the scan-mode reset bypass. None of those runs asked
+for another RTL change. A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit, and takes both levels
+through the flow and the whole sign-off again.
