@@ -27,3 +27,6 @@ top-place-7,placement,11.7,0.0,-7.9,,,4355
 top-cts-2,clock tree,-4.6,-4.6,5.9,,,
 top-grt-2,global route,-38.1,-44.2,-5.0,,,
 tile-route-2,detailed route,11.7,0.0,9.5,0.00,0,3962
+top-cts-3,clock tree,1.6,0.0,5.8,,,
+top-grt-3,global route,8.2,0.0,0.0,0.00,,
+top-route-2,detailed route,,,,,51,
