@@ -14,13 +14,14 @@ a hardened tile `svb_tile`, each with two node rows, and eight
 
 ## Status
 
-The tile `svb_tile` is routed and signed off at its own level: its whole
-`signoff run` gives SIGNOFF PASS in both modes at SS, TT and FF (run
-tile-signoff-1, commit fb6113f). The top `svb` is placed, its clock tree is
-built and it is globally routed, but it is not yet detailed-routed or signed
-off, so the design as a whole is **not signed off**. The last RTL change
-(ba9531d, the enable of the feeder's input clock gate) came after the top's
-clock tree and global route, so the top's figures below that stage predate it.
+The tile `svb_tile` is routed with 10 ps of hold margin and signed off at
+its own level: its whole `signoff run` gives SIGNOFF PASS in both modes at
+SS, TT and FF (run tile-signoff-2, commit ea268e1). The top `svb` is built
+from the frozen RTL through global routing with no overflow and met timing
+(run top-route-2, commit cc28797), but its detailed route had not converged
+(about 50 router markers on the south-edge pins), so it has no GDS and no
+sign-off run, and the design as a whole is **not signed off**. The RTL is
+frozen at ba9531d (see the plan).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -29,33 +30,40 @@ clock tree and global route, so the top's figures below that stage predate it.
 | weight beats per cycle, K = 64, projection | 100% | 51.7% (K / 128 by design, open) | bench `test=rate`, bee0d15 |
 | latency to the farthest tile | at most 8 cycles | 7 cycles (RTL, K = 64, under back-pressure) | `scripts/latency.sh`, c203442 |
 | tile cells | about 26,000 | 25,829 (synthesis) | tile-synth-1, 1131edf |
-| top cells, without tiles | about 16,000 | 24,687 (synthesis, open) | top-place-5, bee0d15 |
-| tile utilization | 58% | 57.5% placed, 63% routed | tile-place-5, tile-route-1 |
-| tile setup and hold, routed, SS / FF | met | +7.2 ps / +35.0 ps setup, +23.5 ps / +4.5 ps hold | tile-signoff-1, fb6113f |
-| skew in a tile | 80 ps | 60.4 ps at SS | tile-route-1 |
-| static IR drop in a tile | 0.6% | 0.15% | tile-signoff-1 |
-| tile DRC, LVS, routing | clean | clean (router and trace 0 markers) | tile-signoff-1 |
-| SLVT share of tile cells | at most 32% | 22.4% routed | tile-route-1 |
-| top setup slack at SS, placed | no worse than -47 ps | +65.4 ps | top-place-5, bee0d15 |
-| top setup slack at SS, global route | met | -71.0 ps (one clock gate enable, fixed in the RTL since) | top-grt-1, d073637 |
-| skew across the block | 100 ps | 104.1 ps at SS after the tree (open) | top-cts-1, dcf44a0 |
-| top routing, DRC, LVS, static drop | clean, 2.4% | not run | |
+| top cells, without tiles | about 16,000 | 25,114 (synthesis, open) | top-route-2, cc28797 |
+| tile utilization | 58% | 57.5% placed, 64.2% routed | tile-place-5, tile-signoff-2 |
+| tile setup and hold, routed, SS / FF | met | +11.7 ps / +39.2 ps setup, +30.6 ps / +9.5 ps hold | tile-signoff-2, ea268e1 |
+| skew in a tile | 80 ps | 59.9 ps at SS | tile-signoff-2, ea268e1 |
+| static IR drop in a tile | 0.6% | 0.149% | tile-signoff-2, ea268e1 |
+| tile DRC, LVS, routing | clean | clean (router and trace 0 markers) | tile-signoff-2, ea268e1 |
+| SLVT share of cells, whole block | at most 32% | 19.7% of logic and clock cells (tree stage of the top) | `scripts/check_top.py`, 13c8c2b |
+| channels, pin offsets between tiles | 10 um, 0 | 4.32 and 6.48 um, 0 nm | `scripts/check_top.py`, 13c8c2b |
+| top setup / hold, global route | met | +8.2 ps at SS / 0.0 ps at FF | top-route-2, cc28797 |
+| skew across the block | 100 ps | top registers 843.0 to 924.9 ps at SS after the tree, tiles 1.7 ps from their mean; not measured routed (open) | top-route-2, cc28797 |
+| top routing, DRC, LVS, static drop | clean, 2.4% | detailed route not converged (open) | top-route-2 |
 | line and branch coverage | 90% | 100% lines, 98.9% branches | `signoff --only coverage`, bee0d15 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, bee0d15 |
 
-Closed: the specification and review table, the RTL of every unit, the
-self-checking testbench with twelve runs, coverage and mutants, the tile from
-synthesis to GDS with its whole sign-off run, the top through placement, and
-the early sign-off checks of both levels' constraints.
+Closed: the specification and review table, the RTL of every unit (frozen),
+the self-checking testbench with twelve runs, coverage and mutants in CI,
+the tile from synthesis to GDS with its whole sign-off run and a scan shift
+through its routed chains, the top through global routing, hand-off and
+sign-off targets (`make views`, `make signoff`), and the project's own
+checks for flat timing (`scripts/flat_timing.sh`) and the top's layout
+(`scripts/check_top.py`).
 
-Open, also listed in `signoff/pending` where they are misses: the top's
-detailed route, GDS and whole sign-off run; flat timing of the assembled top;
-skew across the block (104 ps after the first tree); the top's static drop;
-hand-off views of the top; the result-stream limit below K = 128 (the rate is
-K / 128 in projection and tree attention, against one beat per cycle in every
-mode); and the top's synthesized size, about 8,700 cells above the plan,
-mostly the link sequencers' hold registers and the collector's receive
-buffers.
+Open, also listed in `signoff/pending`: the top's detailed route (markers on
+the M5 pins of the south edge, which are not on M5 tracks), and after it the
+top's GDS, whole sign-off run, flat timing on routed parasitics, static drop
+and hand-off views; skew across the block on the routed top; supply shapes
+of the top up to 23 nm beyond the die, which `scripts/check_top.py` fails
+(so it runs in `make signoff`, not yet in CI); the result-stream limit below
+K = 128 (the rate is K / 128 in projection and tree attention, against one
+beat per cycle in every mode); and the top's synthesized size, about 9,000
+cells above the plan, mostly the link sequencers' hold registers and the
+collector's receive buffers. `scripts/flat_timing.sh` has so far run only on
+an earlier globally routed top, where it found the tiles 31 to 36 ps ahead
+of the top's registers and the result links short of hold.
 
 ## Using the repository
 
@@ -71,7 +79,10 @@ The test command is
 which runs the source checks of both levels (lock, design, testbench,
 coverage and mutants), the tile flow through placement with its own checks,
 the four-state reset, latency and scan shift simulations, and the early
-sign-off checks of both levels. `make help` lists the stages.
+sign-off checks of both levels. `make signoff` builds both levels to GDS and
+runs `signoff` on each, flat timing, the layout and scan checks of the
+routed levels, and the reset and latency simulations. `make views` gathers
+the hand-off views in `build/handoff`. `make help` lists the stages.
 Build results go to `build/`.
 
 | path | contents |
