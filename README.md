@@ -62,8 +62,11 @@ K = 128 (the rate is K / 128 in projection and tree attention, against one
 beat per cycle in every mode); and the top's synthesized size, about 9,000
 cells above the plan, mostly the link sequencers' hold registers and the
 collector's receive buffers. `scripts/flat_timing.sh` has so far run only on
-an earlier globally routed top, where it found the tiles 31 to 36 ps ahead
-of the top's registers and the result links short of hold.
+globally routed tops with estimated wires. On the latest it gives 133.4 ps
+of skew across the block at SS (limit 100 ps), the tiles' registers 28 to
+31 ps before the top's although the flow reports 1.7 ps, and result-link hold
+misses of up to 19 ps at FF. The tile balance must be judged flat, not from
+the tile view's insertion delay.
 
 ## Using the repository
 
