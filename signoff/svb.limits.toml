@@ -71,3 +71,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_weight_beat_rate_pct"
 min = 100.0
+
+# Outline at RTL freeze: tiles at 58% utilization, bounding box of the notched die
+[[goal]]
+figure = "die_area_um2"
+max = 107000

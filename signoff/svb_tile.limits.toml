@@ -20,3 +20,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6390
