@@ -91,8 +91,15 @@ set_input_delay {*}$outside -min 0 [concat $own_act [get_ports credit_west[0]]]
 # (20 ps) and the strip (40 ps), then reaches the collector's register in
 # 70 ps including setup, 490 ps in all, or 535 ps with derate and the clock
 # window. The tile keeps 375 ps from its clock to its west edge.
+# For hold, the word of u_tile_s0 or u_tile_n0 reaches the collector with no
+# feedthrough between. The collector's registers may be clocked up to 20 ps
+# after the tile's (the clock window of the plan), their hold time at FF is
+# up to about 10 ps, and flat timing lost 4 to 6 ps inside a tile against the
+# tile alone, so the tile keeps at least 30 ps from its clock to its west
+# edge: flat timing of the routed top of run top-route-3, with no hold budget
+# here, gave -13.0 ps on these links at FF.
 set_output_delay {*}$outside -max 540 $own_res
-set_output_delay {*}$outside -min 0 $own_res
+set_output_delay {*}$outside -min -30 $own_res
 
 # Scan ports
 # Scan ports run to the top's scan pins and take 40% of the period each way.

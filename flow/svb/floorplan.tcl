@@ -139,19 +139,23 @@ foreach {row last} {s 4 n 2} {
                 if {[$from yMin] != [$to yMin] || [$from yMax] != [$to yMax]} {
                     error "floorplan: [$net getName] bends between [$west getName] and [$east getName]"
                 }
+                $net setDoNotTouch 1
                 incr links
             }
         }
     }
 }
-puts "floorplan: $links links between neighbouring tiles run straight"
+puts "floorplan: $links links between neighbouring tiles run straight, kept from repair"
 
 # Place the banks
 # Each pair of columns faces its channel, the west column mirrored. Banks of
 # the far south tiles sit in the east pair, nearest the row heads, and the
-# banks of the north tiles sit in the upper places.
+# banks of the north tiles sit in the upper places. Stacked banks stand
+# 0.96 um apart, because an upper bank's lowest pin abutting the lower bank
+# broke the M4 spacing rule.
+set sram_gap 0.96
 set upper_y [snap [expr {$die_height - $sram_height}] 0.048]
-set lower_y [expr {$upper_y - $sram_height}]
+set lower_y [expr {$upper_y - $sram_height - $sram_gap}]
 set south_band $lower_y
 if {$south_band < 10.0} {
     error "floorplan: the collector band under the SRAMs is only $south_band um"

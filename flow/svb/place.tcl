@@ -156,35 +156,163 @@ foreach area [lsort [array names seeded]] {
     puts "place: $seeded($area) cells seeded by $area"
 }
 
+# Pack a clock gate and its registers into a box, row by row
+# Cells go in the given order from the south-west corner, two sites apart,
+# around the fixed cells, with the row's orientation. They stay FIRM through
+# global placement.
+proc pack_cells {insts box} {
+    set block [ord::get_db_block]
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        set bbox [$inst getBBox]
+        if {[$inst isFixed] && [$bbox xMax] > $x1 && [$bbox xMin] < $x2 && [$bbox yMax] > $y1 && [$bbox yMin] < $y2} {
+            lappend obstacles [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set bbox [$row getBBox]
+        if {[$bbox yMin] >= $y1 && [$bbox yMax] <= $y2 && [$bbox xMax] > $x1 && [$bbox xMin] < $x2} {
+            lappend rows [list [$bbox yMin] [$bbox xMin] $row]
+        }
+    }
+    set rows [lsort -integer -index 1 [lsort -integer -index 0 $rows]]
+    set waiting $insts
+    foreach entry $rows {
+        set row [lindex $entry 2]
+        set bbox [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set origin [$bbox xMin]
+        set right [expr {min($x2, [$bbox xMax])}]
+        set x [expr {$origin + (max($x1, $origin) - $origin + $site - 1) / $site * $site}]
+        while {[llength $waiting] > 0} {
+            set inst [lindex $waiting 0]
+            set width [[$inst getMaster] getWidth]
+            if {$x + $width > $right} {
+                break
+            }
+            set blocked 0
+            foreach obstacle $obstacles {
+                lassign $obstacle ox1 oy1 ox2 oy2
+                if {$oy2 > [$bbox yMin] && $oy1 < [$bbox yMax] && $ox2 > $x && $ox1 < $x + $width} {
+                    set x [expr {$origin + ($ox2 - $origin + $site - 1) / $site * $site}]
+                    set blocked 1
+                    break
+                }
+            }
+            if {$blocked} {
+                continue
+            }
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$bbox yMin]
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + $width + 2 * $site}]
+            set waiting [lrange $waiting 1 end]
+        }
+    }
+    if {[llength $waiting] > 0} {
+        error "place: [llength $waiting] cells do not fit in the box $box"
+    }
+}
+
+# The registers behind a clock gate, in the order of their names
+proc gated_group {gate_name} {
+    set gate [[ord::get_db_block] findInst $gate_name]
+    if {$gate eq "NULL"} {
+        error "place: no clock gate $gate_name"
+    }
+    set entries {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend entries [list [[$iterm getInst] getName] [$iterm getInst]]
+        }
+    }
+    set registers [lmap entry [lsort -dictionary -index 0 $entries] {lindex $entry 1}]
+    set middle [expr {[llength $registers] / 2}]
+    return [linsert $registers $middle $gate]
+}
+
+# Pack the feeder's gated input and middle registers
+# Left to the placer, each group of 148 registers split between two strip
+# channels 135 um apart, and its gated tree then came out late and slow. The
+# input registers sit in the input band beside the weight pins, which take a
+# span of their own at the height of the clock port, and the middle
+# registers in the feeder band between the row heads.
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set clock_y [ord::dbu_to_microns [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]
+set weight_span 15.0
+set feeder_groups [list \
+    u_feeder.u_in_gate.u_gate [list 0.5 [expr {$clock_y - $weight_span}] [expr {$sram_west - 1.0}] [expr {$clock_y + $weight_span}]] \
+    u_feeder.u_mid_gate.u_gate [list [expr {$sram_east + 1.0}] [expr {$clock_y - 10.0}] [expr {$strip_east - 0.5}] [expr {$clock_y + 10.0}]]]
+set packed {}
+set packed_at {}
+foreach {gate box} $feeder_groups {
+    set group [gated_group $gate]
+    pack_cells $group $box
+    lappend packed {*}$group
+    foreach inst $group {
+        lappend packed_at [$inst getLocation]
+    }
+    puts "place: [llength $group] cells of $gate packed in [join $box { }] um"
+}
+
 # Place the cells to find the pins
 global_placement -skip_initial_place -skip_io -density 0.6
 
 # Place the pins of one edge in the order of the cells they reach
 # The pin placer fails on the notched die, so each edge's pins are spread
-# evenly over its span and ordered by the mean position of their cells.
-# The track of a layer nearest a position, in um
-# A pin off the tracks leaves the router a jog beside it, which it could not
-# make rectangular on M5 ("Rect Only" markers above the south-edge pins).
-proc on_track {layer_name position} {
+# evenly over the free tracks of their spans and ordered by the mean position
+# of their cells. Pins stay on tracks, since one off the tracks left the
+# router a jog beside it that it could not make rectangular on M5, and off
+# the tracks within 0.144 um of a supply shape at the edge, since a pin in
+# line with an M5 strap that ends 0.05 um above it broke the end-of-line
+# spacing rule.
+proc edge_tracks {edge spans} {
     set block [ord::get_db_block]
+    set layer_name [expr {$edge eq "west" ? "M4" : "M5"}]
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
-    if {[$layer getDirection] eq "VERTICAL"} {
-        set tracks [$grid getGridX]
-    } else {
-        set tracks [$grid getGridY]
-    }
-    set target [ord::microns_to_dbu $position]
-    set best [lindex $tracks 0]
-    foreach track $tracks {
-        if {abs($track - $target) < abs($best - $target)} {
-            set best $track
+    set tracks [expr {$edge eq "west" ? [$grid getGridY] : [$grid getGridX]}]
+    set clearance [ord::microns_to_dbu 0.144]
+    set reach [ord::microns_to_dbu 1.0]
+    set keep_out {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne $layer} {
+                    continue
+                }
+                if {$edge eq "west" && [$box xMin] < $reach} {
+                    lappend keep_out [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+                } elseif {$edge eq "south" && [$box yMin] < $reach} {
+                    lappend keep_out [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+                }
+            }
         }
     }
-    return [ord::dbu_to_microns $best]
+    set free {}
+    foreach track $tracks {
+        set inside 0
+        foreach span $spans {
+            lassign $span low high
+            if {$track >= [ord::microns_to_dbu $low] && $track <= [ord::microns_to_dbu $high]} {
+                set inside 1
+            }
+        }
+        foreach range $keep_out {
+            if {$track >= [lindex $range 0] && $track <= [lindex $range 1]} {
+                set inside 0
+            }
+        }
+        if {$inside} {
+            lappend free $track
+        }
+    }
+    return [list $layer_name $free [llength $keep_out]]
 }
 
-proc place_edge_pins {ports edge low high} {
+proc place_edge_pins {ports edge spans} {
     set entries {}
     foreach port $ports {
         set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
@@ -199,18 +327,17 @@ proc place_edge_pins {ports edge low high} {
             }
             incr count
         }
-        set position [expr {$count ? $sum / $count : [ord::microns_to_dbu [expr {($low + $high) / 2}]]}]
+        set position [expr {$count ? $sum / $count : 0.0}]
         lappend entries [list $position [$bterm getName]]
     }
-    set step [expr {($high - $low) / [llength $entries]}]
+    lassign [edge_tracks $edge $spans] layer_name tracks keep_out
+    set pins [llength $entries]
+    if {[llength $tracks] < 2 * $pins} {
+        error "place: $pins pins of the $edge edge have only [llength $tracks] free tracks"
+    }
     set slot 0
-    set last_track ""
     foreach entry [lsort -real -index 0 $entries] {
-        set offset [on_track [expr {$edge eq "west" ? "M4" : "M5"}] [expr {$low + ($slot + 0.5) * $step}]]
-        if {$offset eq $last_track} {
-            error "place: two pins of the $edge edge on the track at $offset um"
-        }
-        set last_track $offset
+        set offset [ord::dbu_to_microns [lindex $tracks [expr {int(($slot + 0.5) * [llength $tracks] / $pins)}]]]
         if {$edge eq "west"} {
             place_pin -pin_name [lindex $entry 1] -layer M4 -location [list 0 $offset] -pin_size {0.2 0.024} -force_to_die_boundary
         } else {
@@ -218,10 +345,13 @@ proc place_edge_pins {ports edge low high} {
         }
         incr slot
     }
-    puts "place: [llength $entries] pins on the $edge edge from $low to $high um"
+    puts "place: $pins pins on the $edge edge over [llength $tracks] free $layer_name tracks in [join $spans {, }] um, $keep_out supply shapes kept clear"
 }
-place_edge_pins [get_ports {core_rst_n weight_* act_*}] west 1.0 [expr {$top - 1.0}]
-place_edge_pins [get_ports {apb_* res_* accept_* scan_*}] south 1.0 [expr {$strip_east - 2.0}]
+set weight_low [expr {$clock_y - $weight_span}]
+set weight_high [expr {$clock_y + $weight_span}]
+place_edge_pins [get_ports weight_*] west [list [list $weight_low $weight_high]]
+place_edge_pins [get_ports {core_rst_n act_*}] west [list [list 1.0 [expr {$weight_low - 1.0}]] [list [expr {$weight_high + 1.0}] [expr {$top - 1.0}]]]
+place_edge_pins [get_ports {apb_* res_* accept_* scan_*}] south [list [list 1.0 [expr {$strip_east - 2.0}]]]
 
 # Stitch the top's own chains by location
 # Each domain's flops are walked in columns of 10 um, up one column and down
@@ -284,8 +414,51 @@ foreach {clock first last} {core_clk 32 37 apb_clk 38 39} {
     }
 }
 
+# Buffer every port and keep the port nets from repair
+# buffer_ports leaves out the clocks and the inputs under case analysis,
+# so scan_mode gets its buffer by name.
+buffer_ports -inputs -outputs
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {[llength [$scan_mode_net getITerms]] > 1 || ![string match BUF* [[[[lindex [$scan_mode_net getITerms] 0] getInst] getMaster] getName]]} {
+    insert_buffer -net [$scan_mode_net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name port_buffer_scan_mode -net_name scan_mode_buffered
+}
+set port_nets 0
+set unused_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk apb_clk}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    set master ""
+    if {[llength $iterms] == 1} {
+        set master [[[[lindex $iterms 0] getInst] getMaster] getName]
+    }
+    if {[string match TIE* $master] || [llength $iterms] == 0} {
+        incr unused_ports
+        continue
+    }
+    if {![string match BUF* $master]} {
+        error "place: port [$bterm getName] meets [llength $iterms] pins, not one buffer"
+    }
+    $net setDoNotTouch 1
+    incr port_nets
+}
+puts "place: $port_nets ports buffered, their nets kept from repair, $unused_ports tied or unread"
+
 # Place the cells against timing
 global_placement -skip_initial_place -timing_driven -density 0.6
+set moved 0
+foreach inst $packed location $packed_at {
+    if {[$inst getLocation] ne $location} {
+        incr moved
+    }
+    $inst setPlacementStatus PLACED
+}
+if {$moved > 0} {
+    error "place: global placement moved $moved packed cells"
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
