@@ -74,7 +74,9 @@ Strip
      - result collector and accept-prefix unit, along the south pins
 
 Each column holds two banks, the lower one on the collector band and the upper
-one flush with the die's north edge. In each pair the west column is mirrored,
+one flush with the die's north edge, 0.96 um apart, because the upper bank's
+lowest pin (``read_data[0]``) broke the M4 spacing rule against a lower bank
+that abutted it. In each pair the west column is mirrored,
 so that both columns turn their pin edge to the channel between them, where
 the link sequencers and their hold registers sit. The banks of the far south
 tiles are in pair B, nearest the row heads, and the banks of the north tiles
@@ -116,8 +118,13 @@ Pins
      - M5
      - ``res_*``, ``accept_*``, ``apb_*``, ``scan_*``
 
-The pins of each edge are spread evenly over its span, in the order of the
-mean position of the cells that each one reaches.
+The pins of each edge are spread evenly over the free tracks of its span, in
+the order of the mean position of the cells that each one reaches. The
+weight pins take a span of their own, 40 um centred on the clock port, and
+the other west pins share the rest of the edge. No pin stands on a track
+within 0.144 um of a supply shape at the edge, because a south pin in line
+with an M5 strap that ended 0.05 um above it broke the end-of-line spacing
+rule.
 
 Power grid
 ----------
@@ -166,7 +173,17 @@ Placement
 Each unit is seeded in its band before global placement: the feeder's input
 registers, the loader and the APB registers in the input band, the sequencers
 beside their banks, the chain output registers at the head of their row, and
-the collector and accept unit in the collector band. Gates that synthesis left
+the collector and accept unit in the collector band. The feeder's two wide
+gated groups are packed by script and held through global placement, each
+with its clock gate: the 148 input registers in an 8.5 x 40 um box of the
+input band at the height of the clock port, beside the weight pins, and the
+148 middle registers in a 10 x 20 um box of the feeder band between the row
+heads. Left to the placer, each group split between two strip channels
+135 um apart, and its gated tree came out up to 120 ps late.
+
+Every signal port is buffered right after the chains are stitched, and the
+net between each port and its buffer is kept out of repair, as is every net
+that joins two abutting tiles. Gates that synthesis left
 without a unit name start at the mean place of the registers they connect.
 The floorplan swaps every flop for its scan twin, and placement stitches the
 top's own chains by location: six on ``core_clk`` (``scan_in[37:32]``) and

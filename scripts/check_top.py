@@ -17,6 +17,7 @@ ROW_LENGTHS = {"s": 5, "n": 3}
 TILE_MASTER = "svb_tile"
 SRAM_MASTER = "fakeram7_256x256"
 SRAM_CHANNEL = 18.0
+BANK_GAP_LIMIT = 2.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 LINK_PAIRS = (("chain_out_", "chain_in_"), ("act_east", "act_west"), ("res_east", "res_west"), ("credit_east", "credit_west"))
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP|TIE)")
@@ -285,8 +286,9 @@ def check_srams(block):
         if lower.xMin() != upper.xMin():
             fail(f"column {column}: {names} do not stand in one column")
             misplaced += 1
-        elif lower.yMax() != upper.yMin():
-            fail(f"column {column}: {places['upper'].getName()} does not stand right on {places['lower'].getName()}")
+        elif not 0 < upper.yMin() - lower.yMax() <= BANK_GAP_LIMIT * units:
+            fail(f"column {column}: {places['upper'].getName()} stands {(upper.yMin() - lower.yMax()) / units} um "
+                 f"above {places['lower'].getName()}, not above it within {BANK_GAP_LIMIT} um")
             misplaced += 1
         elif upper.yMax() != die.yMax():
             fail(f"column {column}: {places['upper'].getName()} ends {(die.yMax() - upper.yMax()) / units} um below the north edge")
@@ -300,7 +302,7 @@ def check_srams(block):
                 misplaced += 1
     if not misplaced:
         passed("banks 1, 5 (MY) and 2, 6 (R0) in pair A, banks 3, 0 (MY) and 4, 7 (R0) in pair B, "
-               "each column up to the north edge")
+               "each column up to the north edge with a gap between its banks")
 
     # Pin edges face the channel of each pair
     for first, name in ((0, "A"), (2, "B")):

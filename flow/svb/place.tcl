@@ -156,10 +156,10 @@ foreach area [lsort [array names seeded]] {
     puts "place: $seeded($area) cells seeded by $area"
 }
 
-# Pack a clock gate and its registers into a box, row by row
-# Cells go in the given order from the south-west corner, two sites apart,
-# around the fixed cells, with the row's orientation. They stay FIRM through
-# global placement.
+# Spread a clock gate and its registers evenly over the rows of a box
+# Cells go in the given order from the south, as many to a row as the rows
+# need, evenly apart across it, around the fixed cells and with the row's
+# orientation. They stay FIRM through global placement.
 proc pack_cells {insts box} {
     set block [ord::get_db_block]
     lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
@@ -178,15 +178,19 @@ proc pack_cells {insts box} {
         }
     }
     set rows [lsort -integer -index 1 [lsort -integer -index 0 $rows]]
+    set per_row [expr {([llength $insts] + [llength $rows] - 1) / max(1, [llength $rows])}]
     set waiting $insts
     foreach entry $rows {
         set row [lindex $entry 2]
         set bbox [$row getBBox]
         set site [[$row getSite] getWidth]
         set origin [$bbox xMin]
+        set left [expr {max($x1, $origin)}]
         set right [expr {min($x2, [$bbox xMax])}]
-        set x [expr {$origin + (max($x1, $origin) - $origin + $site - 1) / $site * $site}]
-        while {[llength $waiting] > 0} {
+        set step [expr {($right - $left) / $per_row}]
+        set x [expr {$origin + ($left - $origin + $site - 1) / $site * $site}]
+        set placed 0
+        while {[llength $waiting] > 0 && $placed < $per_row} {
             set inst [lindex $waiting 0]
             set width [[$inst getMaster] getWidth]
             if {$x + $width > $right} {
@@ -207,7 +211,9 @@ proc pack_cells {insts box} {
             $inst setOrient [$row getOrient]
             $inst setLocation $x [$bbox yMin]
             $inst setPlacementStatus FIRM
-            set x [expr {$x + $width + 2 * $site}]
+            incr placed
+            set next [expr {$left + $placed * $step}]
+            set x [expr {$origin + (max($next, $x + $width + $site) - $origin + $site - 1) / $site * $site}]
             set waiting [lrange $waiting 1 end]
         }
     }
@@ -241,9 +247,9 @@ proc gated_group {gate_name} {
 # registers in the feeder band between the row heads.
 set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set clock_y [ord::dbu_to_microns [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]
-set weight_span 15.0
+set weight_span 20.0
 set feeder_groups [list \
-    u_feeder.u_in_gate.u_gate [list 0.5 [expr {$clock_y - $weight_span}] [expr {$sram_west - 1.0}] [expr {$clock_y + $weight_span}]] \
+    u_feeder.u_in_gate.u_gate [list 2.5 [expr {$clock_y - $weight_span}] [expr {$sram_west - 1.0}] [expr {$clock_y + $weight_span}]] \
     u_feeder.u_mid_gate.u_gate [list [expr {$sram_east + 1.0}] [expr {$clock_y - 10.0}] [expr {$strip_east - 0.5}] [expr {$clock_y + 10.0}]]]
 set packed {}
 set packed_at {}
@@ -447,6 +453,33 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_nets ports buffered, their nets kept from repair, $unused_ports tied or unread"
 
+# Hold each port buffer at its pin through global placement
+# Timing-driven placement pulled 233 of them more than 10 um inward, up to
+# 179 um, and left their port nets, which repair may not touch, far over
+# the slew limit.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    if {[$pin xMin] <= [$core xMin]} {
+        set x [expr {[$core xMin] + [ord::microns_to_dbu 0.5]}]
+        set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+    } else {
+        set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+        set y [expr {[$core yMin] + [ord::microns_to_dbu 0.3]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    lappend packed $buffer
+    lappend packed_at [$buffer getLocation]
+}
+
 # Place the cells against timing
 global_placement -skip_initial_place -timing_driven -density 0.6
 set moved 0
@@ -463,6 +496,22 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Lock the port buffers beside their pins
+# Legalisation after the tree's hold repair pushed a weight input's buffer
+# 17 um from its pin, and its port net, which repair may not touch, then
+# cost 88 ps.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        $buffer setPlacementStatus LOCKED
+        $buffer setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "place: $port_buffers port buffers locked"
 
 # Repair setup, then the slews that the new buffers left
 estimate_parasitics -placement
