@@ -500,7 +500,9 @@ check_placement -verbose
 # Lock the port buffers beside their pins
 # Legalisation after the tree's hold repair pushed a weight input's buffer
 # 17 um from its pin, and its port net, which repair may not touch, then
-# cost 88 ps.
+# cost 88 ps. Their supplies are joined first, because global_connect
+# leaves out cells that are kept from repair.
+global_connect
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
