@@ -67,24 +67,43 @@ ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
 # Hand-off views of both levels
-# Every file is copied from the routed databases of its level, and the
-# tile's timing views were each written in a session with one corner.
+# Every file is copied or written from the routed databases of its level.
+# Each timing model is written by an openroad run with one corner, from an SDC
+# with no driving cell on the clocks. The SDCs are written out with every
+# port budget resolved to its reference register, so that they read without
+# the project's environment, and each is timed against the project's SDC.
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CORNERS := slow typ fast
 
 .PHONY: views signoff
 
 views: tile-views tile-final top-final top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/svb_tile $(HANDOFF)/svb
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/svb_tile $(HANDOFF)/svb $(HANDOFF_WORK)
 	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/svb_tile/svb_tile.gds
 	cp $(TILE_BUILD)/6_final.spef $(HANDOFF)/svb_tile/svb_tile.spef
 	cp $(addprefix $(TILE_VIEWS)/svb_tile,.lef .v _slow.lib _typ.lib _fast.lib) $(HANDOFF)/svb_tile/
-	cp $(TILE_SDC) $(HANDOFF)/svb_tile/svb_tile.sdc
 	cp flow/svb_tile/views.sdc $(HANDOFF)/svb_tile/svb_tile_views.sdc
+	scripts/views_sdc.sh --level svb_tile --odb $(TILE_BUILD)/6_final.odb --netlist $(TILE_VIEWS)/svb_tile.v \
+		--spef $(TILE_BUILD)/6_final.spef --sdc $(TILE_SDC) --corners "$(HANDOFF_CORNERS)" \
+		--out $(HANDOFF_WORK)/svb_tile --threads $(TOP_THREADS) --cpus $(TOP_CPUS)
+	cp $(HANDOFF_WORK)/svb_tile/svb_tile_func.sdc $(HANDOFF_WORK)/svb_tile/svb_tile_shift.sdc $(HANDOFF)/svb_tile/
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/svb/svb.gds
 	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/svb/svb.spef
 	cp $(TOP_BUILD)/views/svb.lef $(TOP_BUILD)/views/svb.v $(HANDOFF)/svb/
-	cp $(TOP_SDC) $(HANDOFF)/svb/svb.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+		echo "views: timing model of svb at $$corner"; \
+		env VIEWS_CORNER=$$corner VIEWS_ODB=$(TOP_BUILD)/6_final.odb VIEWS_SPEF=$(TOP_BUILD)/6_final.spef \
+			VIEWS_TILE_LIB=$(TOP_TILE_VIEWS)/svb_tile_$$corner.lib VIEWS_OUT=$(HANDOFF)/svb/svb_$$corner.lib \
+			taskset -c $(TOP_CPUS) openroad -exit -no_init -no_splash -threads $(TOP_THREADS) scripts/views_top_models.tcl \
+			> $(HANDOFF_WORK)/svb_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/svb_$$corner.log; exit 1; }; \
+		grep "^views_top_models:" $(HANDOFF_WORK)/svb_$$corner.log; \
+	done
+	scripts/views_sdc.sh --level svb --odb $(TOP_BUILD)/6_final.odb --netlist $(TOP_BUILD)/views/svb.v \
+		--spef $(TOP_BUILD)/6_final.spef --sdc $(TOP_SDC) --tile-views $(TOP_TILE_VIEWS) --corners "$(HANDOFF_CORNERS)" \
+		--out $(HANDOFF_WORK)/svb --threads $(TOP_THREADS) --cpus $(TOP_CPUS)
+	cp $(HANDOFF_WORK)/svb/svb_func.sdc $(HANDOFF_WORK)/svb/svb_shift.sdc $(HANDOFF)/svb/
 	cd $(HANDOFF) && sha256sum */* > MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
