@@ -160,7 +160,7 @@ foreach inst [$block getInsts] {
     }
 }
 connect_supplies
-detailed_placement
+detailed_placement -max_displacement {100 100}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -11,10 +11,13 @@ estimate_parasitics -global_routing
 report_stage grt-route
 
 # Repair slew and load on the routed wires, then legalise and reroute
+# Legalisation may move a cell up to 100 um, because repair puts wire
+# buffers along the route, and one that fell in the middle of a tile had no
+# free site within the default reach (DPL-0036).
 repair_design
 global_route -start_incremental
 connect_supplies
-detailed_placement
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 # Repair setup, then hold at both corners
@@ -23,7 +26,7 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 global_route -start_incremental
 connect_supplies
-detailed_placement
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 puts "grt: repair done"
 
@@ -31,7 +34,7 @@ puts "grt: repair done"
 repair_antennas -iterations 5 -ratio_margin 20
 global_route -start_incremental
 connect_supplies
-detailed_placement
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $reports/congestion_antennas.rpt
 check_placement -verbose
 
