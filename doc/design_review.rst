@@ -63,8 +63,11 @@ testbench run or flow check that covers it.
        within 20 ps.
      - the top's clock tree stage (run top-cts-1): tile clock pins within
        3 ps of each other and the tiles' registers within 3.3 ps of the top's
-       mean at SS, but 104 ps of skew across the block, still open; flat
-       timing of the routed top is still open
+       mean at SS, but 104 ps of skew across the block; flat timing of the
+       routed top of top-route-4 with all eight routed tiles: 93.1 ps of
+       skew across the block at SS and 71.2 ps at FF, tiles' means within
+       6.2 to -19.6 ps of the top's, once the feeder's gated registers were
+       packed in compact groups (167.2 ps in top-route-3), closed
    * - R5
      - In projection or tree attention with K below 128, each block gives 64
        result beats while it lasts K / 2 cycles, so at K = 64 the rate is 50%.

@@ -39,3 +39,13 @@ top-grt-6,global route,-8.9,-8.9,4.0,,,
 top-route-3,detailed route,-53.8,-541.0,-25.8,,4,
 top-route-3,routed repair,-1.3,-1.3,-8.5,,26,
 top-route-3,final,-2.2,-2.2,-8.0,,26,79364
+tile-signoff-4,detailed route,12.0,0.0,10.0,,0,
+tile-signoff-4,sign-off,12.0,0.0,10.0,,0,3962
+top-grt-7,clock tree,-27.6,-34.3,4.5,,,
+top-grt-7,global route,-79.2,-155.4,4.3,0.00,,
+top-route-4,placement,-26.0,-52.0,7.9,,,
+top-route-4,clock tree,-38.7,-260.0,-4.3,,,
+top-route-4,global route,-43.6,-215.8,5.9,0.00,,
+top-route-4,detailed route,-41.3,-126.0,-4.5,,0,
+top-route-4,routed repair,-21.0,-21.0,15.0,,948,
+top-route-4,final,-42.2,-131.7,-6.5,,0,
