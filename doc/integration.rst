@@ -8,20 +8,24 @@ its south edge. This page tells you how to place, connect, power, clock and
 time it. The port and register behaviour is in the interface guide
 (Interface of rhubarb-svb).
 
-Every figure here names the run that made it. The top's layout, netlist,
-parasitics and sign-off figures come from run top-route-3, whose stages are
-the flow of commit 409c7cd, and from its whole sign-off run. The tile's come
-from run tile-signoff-3 (commit e8f343d). A later run will change them, so
-check the run named beside a figure before you rely on it. Figures that rest
-on the SRAM's abstract or on its typical-only timing are marked as estimates.
+Every figure here names the run that made it. The top's figures come from
+run top-route-4, whose stages ran the flow of commits ec269c5 to 33fea68 on
+the tile of run tile-signoff-4 (commit 2e50c67). Its routed repair was not
+finished, so its final layout, sign-off run, flat timing and the comparison
+of the tiles' models were all made from its detailed route. The top's
+hand-off views, timing models and SDCs and the scan check are still those
+of run top-route-3 (commit 409c7cd), and so are the tile's hand-off views
+(tile-signoff-3). The tile's other figures come from tile-signoff-4. Check
+the run named beside a figure before you rely on it. Figures that rest on
+the SRAM's abstract or on its typical-only timing are marked as estimates.
 
 Outline
 -------
 
 The block's outline is a rectangle with a notch cut from its north-east
-corner, where the KV-cache controller's SRAM column stands. Coordinates are in um from the
-block's south-west corner, as read from the routed database of run
-top-route-3.
+corner, where the KV-cache controller's SRAM column stands. Coordinates are
+in um from the block's south-west corner, as read from the routed database
+of run top-route-4.
 
 .. list-table::
    :header-rows: 1
@@ -38,20 +42,26 @@ top-route-3.
      - 93,420 um2
    * - tiles under the notch
      - ``u_tile_s3`` and ``u_tile_s4``, in the south row
+   * - SRAM banks
+     - four columns of two, each pair stacked 0.96 um apart (y 18.96 to
+       102.96 and 103.92 to 187.92)
 
 Nothing of the block lies in the notch on any layer. The routed database has
 placement and routing blockages over it, and no pin, strap or row reaches
-it. The abstract (``svb.lef``) obstructs M1 to M9 and Pad over the rest of
-the outline and leaves the notch open. Its SIZE is the bounding box, so your
-placer must take the notch from the obstructions or from the ``notch``
-property, which reads ``419.72 97.2 569.376 187.92``.
+it. The abstract (``svb.lef``) written from the detailed route of run
+top-route-4 obstructs M1 to M9 over the rest of the outline and leaves the
+notch open. It has no obstruction on Pad, so your bumps and Pad shapes can
+reach the M9 supply straps. Its SIZE is the bounding box, so your placer
+must take the notch from the obstructions or from the ``notch`` property,
+which reads ``419.72 97.2 569.376 187.92``.
 
 Pins
 ----
 
 All signal pins lie on the west and south edges. There are none on the north
 or east edge and none along the notch. The table is read from the routed
-database of run top-route-3.
+database of run top-route-4, and each span covers the pin shapes from the
+first to the last.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +75,13 @@ database of run top-route-3.
    * - west
      - M4
      - 0.200 x 0.024
-     - y 1.200 to 186.696
-     - ``weight_*`` (153), ``act_*`` (270), ``core_rst_n``
+     - y 74.064 to 113.880
+     - ``weight_*`` (153)
+   * - west
+     - M4
+     - 0.200 x 0.024
+     - y 1.248 to 72.408 and 114.960 to 186.648
+     - ``act_*`` (270), ``core_rst_n`` (y 1.248)
    * - west
      - M6
      - 0.128 x 0.032
@@ -75,15 +90,25 @@ database of run top-route-3.
    * - south
      - M5
      - 0.024 x 0.200
-     - x 1.296 to 192.552
+     - x 1.200 to 192.648
      - ``res_*`` (70), ``accept_*`` (98), ``apb_*`` (83, with ``apb_clk`` at
-       x 47.952 and ``apb_rst_n`` at x 65.232), ``scan_*`` (82)
+       x 41.280 and ``apb_rst_n`` at x 75.840), ``scan_*`` (82)
 
-The pins of each edge are spread over its span in the order of the mean
+The weight pins have a 40 um span of their own, centred on ``core_clk``
+(y 73.968 to 113.968), and the activation pins take the rest of the west
+edge. Within each span the pins are spread in the order of the mean
 position of the cells that each one reaches, and every pin is on a track of
-its layer. The south pins all lie under the strip (x below 194.832), so the
-tiles' south edges carry no pin. The block's signals use M2 to M7, and M8
-and M9 carry only the supply mesh.
+its layer. Tracks within 0.144 um of a supply shape at the edge are left
+free, so no pin lies beside a supply shape. The south pins all lie under
+the strip (x below 194.832), so the tiles' south edges carry no pin. The
+block's signals use M2 to M7, and M8 and M9 carry only the supply mesh.
+
+Apart from the two clocks, each signal port that is used meets a single
+buffer placed beside its pin. The buffers are locked and the port nets are
+kept from repair (706 ports in run top-route-4, with 50 more tied or
+unread), so the pin capacitance you see is that of one buffer input. The
+sign-off run of top-route-4 found no port that meets logic without a
+buffer.
 
 Port budgets
 ------------
@@ -148,7 +173,7 @@ Supply and static drop
 ----------------------
 
 The supply pins are the M9 straps of VDD and VSS, read from the routed
-database of run top-route-3:
+database of run top-route-4:
 
 .. list-table::
    :header-rows: 1
@@ -198,18 +223,18 @@ whole length:
    * - tile
      - 0.6% (4.2 mV)
      - 0.149% (1.04 mV) on VDD, 0.148% on VSS
-     - tile-signoff-3, over its 17 M6 straps of each net
+     - tile-signoff-4, over its 17 M6 straps of each net
    * - top
      - 2.4% (16.8 mV)
-     - 0.53% (3.70 mV) on VDD, 0.49% (3.46 mV) on VSS, an estimate
-     - sign-off run of top-route-3, over its 53 M9 straps of each net, each
+     - 0.48% (3.36 mV) on VDD, 0.54% (3.77 mV) on VSS, an estimate
+     - sign-off run of top-route-4, over its 53 M9 straps of each net, each
        tile at 9.623 mW and each SRAM at 7.0 mW
 
 The top's figure is an estimate, because each SRAM was counted at the
 3.0 mW of its Liberty view at TT plus the 4 mW that the top's limits give
 for its array. A cell inside a tile sees the top's drop at the tile's straps
-plus the tile's own, at most 0.68% on these figures. Of the block's 2.4%,
-1.87% (13.1 mV) is unused in run top-route-3. Everything above the M9
+plus the tile's own, at most 0.69% on these figures. Of the block's 2.4%,
+1.86% (13.0 mV) is unused in run top-route-4. Everything above the M9
 straps is left to the chip, and so is the drop along each strap between
 your feed points, because the block's figures held every strap ideal from
 end to end.
@@ -219,12 +244,13 @@ Clocks
 
 ``core_clk`` enters on M6 at the west edge (y 93.952 um), at the height of
 the channel between the tile rows, and ``apb_clk`` on M5 at the south edge
-(x 47.952 um). Each is timed with the same ``BUFx4_ASAP7_75t_L`` driver as
-the other inputs. The clock tree is described in the top floorplan
-(rhubarb-svb top floorplan, section Clock tree).
+(x 41.280 um), both in run top-route-4. Each is timed with the same
+``BUFx4_ASAP7_75t_L`` driver as the other inputs. The clock tree is
+described in the top floorplan (rhubarb-svb top floorplan, section Clock
+tree).
 
 The arrivals at the top's own registers below are from the sign-off run of
-top-route-3 (func mode, each register at the midpoint of its early and late
+top-route-4 (func mode, each register at the midpoint of its early and late
 arrival). The mean is the reference of every port budget.
 
 .. list-table::
@@ -239,49 +265,69 @@ arrival). The mean is the reference of every port budget.
      - spread (ps)
    * - ``core_clk``
      - SS
-     - 741.1
-     - 781.7
-     - 908.3
-     - 167.2
+     - 672.6
+     - 701.4
+     - 739.2
+     - 66.6
    * - ``core_clk``
      - TT
-     - 571.9
-     - 594.7
-     - 719.9
-     - 148.0
+     - 505.5
+     - 530.5
+     - 561.0
+     - 55.5
    * - ``core_clk``
      - FF
-     - 465.9
-     - 487.1
-     - 609.7
-     - 143.8
+     - 410.1
+     - 432.6
+     - 460.2
+     - 50.0
    * - ``apb_clk``
      - SS
-     - 200.6
-     - 219.6
-     - 233.8
-     - 33.2
+     - 214.1
+     - 235.9
+     - 267.9
+     - 53.8
    * - ``apb_clk``
      - TT
-     - 146.4
-     - 161.5
-     - 174.1
-     - 27.8
+     - 157.0
+     - 174.0
+     - 198.2
+     - 41.2
    * - ``apb_clk``
      - FF
-     - 116.0
-     - 128.9
-     - 141.1
-     - 25.1
+     - 124.4
+     - 138.8
+     - 159.6
+     - 35.3
 
-The spread of ``core_clk`` is set by the gated feeder tree, whose far leaves
-are latest. Flat timing of run top-route-3
-(``scripts/flat_timing.sh``, SS and FF only) puts the tiles' clock pins at
-561.8 to 568.6 ps at SS and 337.4 to 341.4 ps at FF, and each tile's own
-insertion at 221.6 to 225.4 ps at SS and 130.7 to 132.1 ps at FF. The
-tiles' register means lie 3.0 to 12.3 ps after the top's at SS and 13.9 to
-18.0 ps before them at FF, and the whole block spreads over 167.2 ps at SS
-and 164.7 ps at FF.
+Every port register of ``core_clk`` lies within 27.8 ps of the mean at SS,
+inside the 47.2 ps that the port budgets allow, and the clock slew is at
+most 52.2 ps at TT against a limit of 60 ps (sign-off run of top-route-4).
+Flat timing (``scripts/flat_timing.sh``, SS and FF only) of the same layout
+gives these arrivals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - ``core_clk`` (ps)
+     - SS
+     - FF
+   * - the top's own registers, mean and spread
+     - 701.4, 66.6
+     - 432.6, 50.0
+   * - the tiles' clock pins
+     - 464.6 to 480.8
+     - 282.1 to 290.4
+   * - each tile's own insertion
+     - 222.0 to 227.7
+     - 130.8 to 132.9
+   * - tiles' register means less the top's
+     - -14.4 to +6.2
+     - -19.6 to -9.5
+   * - spread across the whole block
+     - 93.1
+     - 71.2
 
 Operation
 ---------
@@ -385,9 +431,8 @@ from the testbench run ``test=workload`` (one pass in each mode at
 K = 4,096, ``core_clk`` at 0.943 ns, 14,266 ns simulated without cell
 delays, so glitch power is left out). The tile's figure is that of
 ``u_tile_s0`` in the same testbench run, and the top counts every copy with
-it. The
-split is by ``scripts/power_split.py`` from the sign-off runs of top-route-3
-and tile-signoff-3:
+it. The split below is by ``scripts/power_split.py`` from the sign-off runs
+of top-route-4 and tile-signoff-4:
 
 .. list-table::
    :header-rows: 1
@@ -402,29 +447,29 @@ and tile-signoff-3:
      - 76.28
      - 0.699
      - 76.98
-     - 50.1%
+     - 51.4%
    * - SRAM banks, 8 x (3.0 + 4) mW
      - 54.95
      - 1.031
      - 55.98
-     - 36.4%
+     - 37.4%
    * - clock tree of the strip
-     - 10.03
-     - 0.009
-     - 10.04
-     - 6.5%
+     - 6.61
+     - 0.008
+     - 6.61
+     - 4.4%
    * - strip logic (registers and gates)
-     - 10.69
-     - 0.067
-     - 10.76
-     - 7.0%
+     - 10.14
+     - 0.062
+     - 10.20
+     - 6.8%
    * - total
-     - 151.95
-     - 1.806
-     - 153.76
+     - 147.97
+     - 1.800
+     - 149.77
      -
 
-Leakage is 1.806 mW of the total (1.2%). Inside a tile, the clock tree takes
+Leakage is 1.800 mW of the total (1.2%). Inside a tile, the clock tree takes
 1.93 mW and the registers and gates 7.69 mW of the 9.62 mW, leakage
 (0.087 mW) included.
 
@@ -493,9 +538,9 @@ and 118 to ``apb_clk``, and its ``core_clk`` tree runs 724.2 to 911.4 ps at
 SS, 550.7 to 723.0 ps at TT and 446.9 to 612.9 ps at FF (rising edge, from
 top-route-3). Every arc that passes a bank is an estimate. Each output has
 one clock-to-output arc, with no separate early and late value, so your hold
-check at a receiver uses a single arrival. At FF the top's netlist gives
-``res_tdata[59]`` 508.7 to 521.1 ps after ``core_clk`` with no load, and the
-FF model 512.6 ps at its smallest load (0.72 fF).
+check at a receiver uses a single arrival. At FF the top's netlist of
+top-route-3 gives ``res_tdata[59]`` 508.7 to 521.1 ps after ``core_clk``
+with no load, and its FF model 512.6 ps at its smallest load (0.72 fF).
 
 The stand-alone SDCs need neither the project's environment variables nor
 the sign-off tool's procedures. Every port delay in them names the register
@@ -503,14 +548,16 @@ whose clock pin stands for the mean arrival (``-reference_pin``), so read
 them with the netlist of the same run. Sign-off picks that register at each
 corner on its own, but an SDC can name only one, so the SDCs are written with
 SS, TT and FF loaded, and each names the register nearest the mean at all
-three corners at once. An SDC of the top written at SS alone matched sign-off
-exactly at SS but was 5.4 ps off in setup and 3.9 ps in hold at FF.
+three corners at once. On top-route-3, an SDC of the top written at SS alone
+matched sign-off exactly at SS but was 5.4 ps off in setup and 3.9 ps in
+hold at FF.
 
 ``scripts/views_sdc.sh`` times each written SDC in ``sta`` on the hand-off
 netlist, one corner at a time, and compares its worst slack with that of the
 project's SDC timed in openroad on the routed layout, also one corner at a
-time. It fails when they differ by more than 1 ps. On the layouts of runs top-route-3 and tile-signoff-3 the differences
-(stand-alone less project, so a negative one is pessimistic) were:
+time. It fails when they differ by more than 1 ps. On the layouts of runs
+top-route-3 and tile-signoff-3 the differences (stand-alone less project, so
+a negative one is pessimistic) were:
 
 .. list-table::
    :header-rows: 1
@@ -558,9 +605,10 @@ time. It fails when they differ by more than 1 ps. On the layouts of runs top-ro
      - 0.000
 
 Every written SDC read in ``sta`` with no warning beyond the kit's own
-Liberty warnings and the fillers and taps that have no Liberty. The top's
-worst slacks with its stand-alone ``func`` SDC are -2.2 ps of setup at SS
-and -8.0 ps of hold at FF, against -1.4 ps and -8.2 ps with the project's.
+Liberty warnings and the fillers and taps that have no Liberty. The worst
+slacks of top-route-3 with its stand-alone ``func`` SDC are -2.2 ps of setup
+at SS and -8.0 ps of hold at FF, against -1.4 ps and -8.2 ps with the
+project's.
 
 In shift mode the SDCs hold ``scan_en`` at 1. OpenSTA passes no clock
 through a clock gate whose test enable is held at 1, so the registers behind
@@ -574,9 +622,10 @@ Models against flat timing
 The top is signed off with every tile timed by its model. Flat timing times
 the routed netlists of both levels together, with the tile's parasitics in
 every copy. ``scripts/model_vs_flat.sh`` times the top with the tiles'
-models at SS and FF and sets each neighbour group of flat timing beside it
-(func mode, run top-route-3 with the views of tile-signoff-3). A positive
-difference means that the models give more slack than flat timing:
+models at SS and FF and sets each neighbour group of flat timing beside it.
+The figures below are from func mode on run top-route-4 with the views of
+tile-signoff-4. A positive difference means that the models give more slack
+than flat timing:
 
 .. list-table::
    :header-rows: 1
@@ -589,49 +638,50 @@ difference means that the models give more slack than flat timing:
      - hold FF
      - most optimistic group
    * - chain hop into each tile
-     - -17.2 to +29.1
-     - -3.5 to +33.4
-     - -48.1 to +22.1
-     - -11.6 to +17.1
-     - hold at SS, ``chain_s0_s1`` +33.4
+     - +13.3 to +38.3
+     - -14.6 to +31.7
+     - +1.4 to +23.3
+     - -15.7 to +20.4
+     - setup at SS, ``chain_feeder_s0`` +38.3
    * - activation slot 0
-     - +32.0 to +48.9
-     - -12.0 to +25.8
-     - +4.3 to +36.3
-     - -13.4 to +32.2
-     - setup at SS, ``act_s4`` +48.9
+     - -21.3 to +53.8
+     - -13.3 to +21.8
+     - -46.9 to +34.6
+     - -13.3 to +22.3
+     - setup at SS, ``act_s0`` +53.8
    * - result slot to the collector
-     - -67.1 to -16.4
-     - +22.8 to +50.3
-     - -67.3 to -15.5
-     - +16.8 to +40.2
-     - hold at SS, ``result_n2`` +50.3
+     - -69.6 to -26.8
+     - +24.0 to +29.6
+     - -64.6 to -27.8
+     - +19.6 to +26.7
+     - hold at SS, ``result_n0`` +29.6
    * - credit slot 0
-     - +28.9 to +58.7
-     - -18.4 to +4.3
-     - +16.1 to +30.7
-     - -10.2 to +0.1
-     - setup at SS, ``credit_s0`` +58.7
+     - +27.8 to +49.9
+     - -13.8 to +5.3
+     - +21.6 to +32.6
+     - -16.5 to -2.3
+     - setup at SS, ``credit_n0`` +49.9
 
-The largest difference is 67.3 ps (``result_n1`` setup at FF, where the
-models are pessimistic). The models are optimistic by up to 58.7 ps on setup
-(``credit_s0`` at SS) and by up to 50.3 ps on hold (``result_n2`` at SS). On
-the result links at FF they show +18.2 ps of hold at ``u_tile_s0`` where flat
-timing finds -13.0 ps, and +27.6 ps at ``u_tile_n0`` against -12.6 ps.
+The largest difference is 69.6 ps (``result_n1`` setup at SS, where the
+models are pessimistic). The models are optimistic by up to 53.8 ps on setup
+(``act_s0`` at SS) and by up to 31.7 ps on hold (``chain_n0_n1`` at SS). On
+the result links at FF, flat timing now finds +12.1 ps of hold at
+``u_tile_s0`` and +0.4 ps at ``u_tile_n0``, where the models give +31.7 ps
+and +27.1 ps.
 
 Two properties of the tile's models bear on this, though the differences
 were not split further by cause. Each output has one clock-to-output arc,
-close to the latest path: at FF, ``res_west[0]`` of the tile alone arrives
-189.3 to 196.8 ps after its clock with no load, and its model gives
-197.1 ps at its smallest load (1.44 fF), so hold at the receiver is timed
-from about the late path. The models' setup and hold checks also carry none
-of the 5% derate that flat timing applies to every cell and net inside the
-tile, because the SDC derates delays and not checks, and the derate on a
-clock-to-output arc applies to the arc as a whole. To cover an
-optimistic model on these figures, keep 59 ps of setup and 51 ps of hold
-margin on every path that crosses a tile's edge, or time those paths flat.
-Nothing inside a tile is in these groups: the tile's own paths are timed in
-its own sign-off.
+close to the latest path. At FF, ``res_west[0]`` of the tile of
+tile-signoff-4 alone arrives 189.6 to 196.9 ps after its clock with no load,
+and its model gives 197.3 ps at its smallest load (1.44 fF), so hold at the
+receiver is timed from about the late path. The models' setup and hold
+checks also carry none of the 5% derate that flat timing applies to every
+cell and net inside the tile, because the SDC derates delays and not checks,
+and the derate on a clock-to-output arc applies to the arc as a whole. To
+cover an optimistic model on these figures, keep 54 ps of setup and 32 ps of
+hold margin on every path that crosses a tile's edge, or time those paths
+flat. The tile's own paths are in none of these groups, because they are
+timed in the tile's own sign-off.
 
 What stays open
 ---------------
@@ -639,37 +689,32 @@ What stays open
 The design as a whole is not signed off. These items are open, with the
 figures of the runs named:
 
-* Timing at the feeder's input registers, whose gated tree spans two strip
-  channels: setup -1.4 ps at SS on ``weight_tdata[44]`` and hold -8.2 ps at
-  FF on ``weight_tdata[62]`` (7 endpoints), port skew of 126.6 ps against
-  47.2 ps at SS and clock slew of 195.6 ps against 60 ps at TT (sign-off run
-  of top-route-3). Until this closes, the 470 ps budget of ``weight_*`` is
-  not met at every corner.
-* The spread of ``core_clk`` across the block, 167.2 ps at SS against the
-  plan's 100 ps, and hold on the result links of -13.0 ps at ``u_tile_s0``
-  and -12.6 ps at ``u_tile_n0`` at FF, which only flat timing shows (flat
-  timing of top-route-3).
-* Output slew on the scan outputs up to 770 ps (``scan_out[12]`` at SS)
-  against 320 ps, on 8 pins at SS (sign-off run of top-route-3).
-* 23 input ports that meet logic with no buffer between (``apb_paddr[2]`` to
-  ``apb_paddr[11]`` and 18 more), so their pin capacitance is that of the
-  logic behind them (sign-off run of top-route-3).
-* 26 router markers and 12 M5.S.2 DRC errors: 22 markers on the south-edge
-  M5 pins beside a VDD shape and 4 M4 spacings where stacked SRAMs meet
-  (run top-route-3). The GDS is not DRC clean.
+* Setup at SS on the weight inputs into the feeder's input registers, worst
+  -42.3 ps from ``weight_tuser[20]`` to ``u_feeder.in_last`` (7 endpoints,
+  -133 ps in all), so the 470 ps budget of ``weight_*`` is not met at SS
+  (sign-off run of top-route-4).
+* Hold at FF from ``act_tdata`` into ``u_loader.bank_data``, worst -1.4 ps
+  on ``act_tdata[156]`` (5 endpoints), and in shift mode -6.6 ps from
+  ``scan_in[33]`` into ``g_bank[4].u_link.hold[1][19]`` (6 endpoints in
+  shift mode), so the earliest time of 0 is not met on these inputs
+  (sign-off run of top-route-4).
+* Slew over the cells' limit of 320 ps on 63 internal pins at SS, worst
+  465 ps at ``u_feeder.mid_data[123]`` (sign-off run of top-route-4).
+* Flat timing of top-route-4 misses setup by 30.0 ps at SS (the same
+  ``weight_tuser[20]`` path) and shift-mode hold at FF by 24.5 ps
+  (``scan_in[33]`` to ``g_bank[4].u_link.hold[1][19]``, -1,394 ps in all).
+  Its ``core_clk`` spread of 93.1 ps at SS is within the plan's 100 ps, and
+  the result links meet hold at FF.
+* The routed repair of top-route-4 was not finished, so the figures above
+  are those of its detailed route, with no repair after routing.
+* The sign-off run of top-route-4 found no router marker and no DRC error,
+  but its DRC deck ran on 217 of the die's 1,083 windows, and the SRAMs were
+  judged from their abstract alone.
 * 6 of the 360 pin pairs between ``u_tile_s0`` and ``u_tile_s1`` split by
   hold buffers (``scripts/check_top.py`` on top-route-3).
-* The abstract obstructs Pad over the whole outline outside the notch, so a
-  bump or Pad shape of yours over the supply straps conflicts with it in a
-  check against the abstract. Check the connection to the straps against
-  the GDS.
-* The tiles' models are optimistic against flat timing by up to 58.7 ps of
-  setup and 50.3 ps of hold (above).
+* The tiles' models are optimistic against flat timing by up to 53.8 ps of
+  setup and 31.7 ps of hold (top-route-4, above).
 * Flat timing has no TT corner, so the models are compared with it at SS
   and FF only.
 * The result stream limits projection and tree attention to K / 128 beats
   per cycle below K = 128 (51.7% at K = 64).
-
-The flow has changed since run top-route-3 to address several of these
-(from commit 2e50c67 on), and the next routed run will replace the figures
-above.

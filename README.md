@@ -65,9 +65,10 @@ Open, also listed in `signoff/pending`: the top's routed repair, whose
 detailed route did not converge in the run (948 markers after 7 of 20
 passes), so that the routed top misses setup by 42.3 ps at SS on 7 endpoints and hold by up to 6.6 ps at FF, and has 64 internal pins over the slew limit; the result-stream
 limit below K = 128 (the rate is K / 128 in projection and tree attention,
-against one beat per cycle in every mode). The tiles' timing models are
-up to 58.7 ps optimistic on setup and 50.3 ps on hold against flat timing
-(integration notes), so the top's sign-off figures across a tile edge must
+against one beat per cycle in every mode). The tiles' timing models of
+tile-signoff-3 were up to 58.7 ps optimistic on setup and 50.3 ps on hold
+against flat timing of top-route-3 (`scripts/model_vs_flat.sh`, integration
+notes), so the top's sign-off figures across a tile edge must
 be read beside flat timing.
 
 `make signoff` ran as one command on this flow up to the top's routed
@@ -75,8 +76,8 @@ repair, on a build folder that held the tile; it was stopped there, and
 the rest of the top's stages, its sign-off run and the checks of
 top-route-4 were run by hand on the routed database. It has not been run
 from an empty build folder. The commands of `make views`, run by hand on
-top-route-4, wrote every view but stopped at the top's stand-alone SDC,
-whose setup at TT differs from the project's SDC by 1.017 ps against the
+top-route-4, wrote every view but the top's SDCs: they stopped at the
+top's stand-alone SDC, whose setup at TT differs from the project's SDC by 1.017 ps against the
 1.0 ps that the check allows, so no manifest was written. Release 1.0 has
 not been cut, because the top is not signed off.
 
