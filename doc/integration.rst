@@ -418,7 +418,8 @@ its eight tiles, and a pattern was shifted through each
      - ``apb_clk``
      - 454
 
-``scan_out`` is numbered alike. Every scan flop has only a QN output, so a
+``scan_out`` is numbered alike. Placement of top-route-4 stitched the top's
+own chains to the same lengths. Every scan flop has only a QN output, so a
 chain of odd length gives its data out inverted. Of these, the 24 tile
 chains of 821 flops invert and the others do not.
 
@@ -686,8 +687,9 @@ timed in the tile's own sign-off.
 What stays open
 ---------------
 
-The design as a whole is not signed off. These items are open, with the
-figures of the runs named:
+The design as a whole is not signed off. The sign-off run of top-route-4
+fails its slack and electrical checks and passes every other check that
+applies. These items are open, with the figures of the runs named:
 
 * Setup at SS on the weight inputs into the feeder's input registers, worst
   -42.3 ps from ``weight_tuser[20]`` to ``u_feeder.in_last`` (7 endpoints,
