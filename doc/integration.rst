@@ -392,7 +392,7 @@ and ``scan_en`` are 1 and both clocks run at 100 MHz. ``scan_mode`` also
 bypasses the reset synchronisers, so the tester drives both resets in step
 with the shift clocks.
 
-The 40 chains below were traced in the routed top of run top-route-3 with
+The 40 chains below were traced in the routed top of run top-route-4 with
 its eight tiles, and a pattern was shifted through each
 (``scripts/scan_shift.py``, 32,906 flops in all):
 
@@ -712,8 +712,6 @@ applies. These items are open, with the figures of the runs named:
 * The sign-off run of top-route-4 found no router marker and no DRC error,
   but its DRC deck ran on 217 of the die's 1,083 windows, and the SRAMs were
   judged from their abstract alone.
-* 6 of the 360 pin pairs between ``u_tile_s0`` and ``u_tile_s1`` split by
-  hold buffers (``scripts/check_top.py`` on top-route-3).
 * The tiles' models are optimistic against flat timing by up to 53.8 ps of
   setup and 31.7 ps of hold (top-route-4, above).
 * Flat timing has no TT corner, so the models are compared with it at SS

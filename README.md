@@ -66,8 +66,8 @@ detailed route did not converge in the run (948 markers after 7 of 20
 passes), so that the routed top misses setup by 42.3 ps at SS on 7 endpoints and hold by up to 6.6 ps at FF, and has 64 internal pins over the slew limit; the result-stream
 limit below K = 128 (the rate is K / 128 in projection and tree attention,
 against one beat per cycle in every mode). The tiles' timing models of
-tile-signoff-3 were up to 58.7 ps optimistic on setup and 50.3 ps on hold
-against flat timing of top-route-3 (`scripts/model_vs_flat.sh`, integration
+tile-signoff-4 are up to 53.8 ps optimistic on setup and 31.7 ps on hold
+against flat timing of top-route-4 (`scripts/model_vs_flat.sh`, integration
 notes), so the top's sign-off figures across a tile edge must
 be read beside flat timing.
 
