@@ -109,11 +109,13 @@ views: tile-views tile-final top-final top-views
 
 # Sign-off of both levels from a clean checkout
 # Each level is built to GDS first, then every check runs even when an
-# earlier one fails, so that one run reports all that is open.
+# earlier one fails, so that one run reports all that is open. The hand-off
+# views come last, so that a view that fails its own check stops no sign-off
+# step.
 SIGNOFF_STEPS := tile-signoff top-signoff flat-timing top-check tile-check tile-scan-final top-scan-final \
-	reset-x latency
+	reset-x latency views
 
-signoff: views
+signoff: tile-views tile-final top-final top-views
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # Checks of the routed levels

@@ -139,7 +139,7 @@ $(call top_stamp,cts): $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(call top_stamp,cts)
 	$(call top_stage,4_cts,flow/svb/cts.tcl)
 
-TOP_INPUTS_grt = flow/svb/grt.tcl $(TOP_CORNERS)
+TOP_INPUTS_grt = flow/svb/grt.tcl flow/svb/skew.tcl $(TOP_CORNERS)
 $(call top_stamp,grt): $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call top_stamp,grt)
@@ -151,7 +151,7 @@ $(call top_stamp,route): $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call top_stamp,route)
 	$(call top_stage,5_2_route,flow/svb/route.tcl)
 
-TOP_INPUTS_eco = flow/svb/eco.tcl flow/svb/clock_report.tcl $(TOP_CORNERS)
+TOP_INPUTS_eco = flow/svb/eco.tcl flow/svb/skew.tcl flow/svb/clock_report.tcl $(TOP_CORNERS)
 $(call top_stamp,eco): $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call top_stamp,eco)

@@ -114,6 +114,24 @@ read_slack() {
     [[ $slack =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || fail_now "cannot read the $2 slack in $1: '$slack'"
 }
 
+# Read how far the two SDCs' reference registers lie apart at one corner
+# into apart: for each clock, the offset from its mean of the register in the
+# first log less that in the second, the largest in size over the clocks
+read_apart() {
+    apart=$(awk -v corner="$3" '$1 == "views_sdc:" && $2 == "reference" && $4 == corner {
+            if (FILENAME == ARGV[1]) { w[$3] = $6 } else { o[$3] = $6 } }
+        END {
+            for (c in w) {
+                if (!(c in o)) exit 1
+                d = w[c] - o[c]; if (d < 0) d = -d
+                if (d > m) m = d; n++
+            }
+            for (c in o) if (!(c in w)) exit 1
+            if (n) printf "%.3f", m
+        }' "$1" "$2")
+    [[ $apart =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail_now "cannot pair the reference registers at $3 in $1 and $2"
+}
+
 # List the messages that a stand-alone read may not give
 # Fillers, taps and decaps have no Liberty and stay black boxes. STA-1212
 # is the kit's own Liberty warning.
@@ -123,7 +141,7 @@ stray_messages() {
 }
 
 compare=$out/compare_$level.csv
-echo "level,mode,corner,check,original_ps,standalone_ps,difference_ps,result" > "$compare"
+echo "level,mode,corner,check,original_ps,standalone_ps,difference_ps,allowed_ps,result" > "$compare"
 failures=0
 for mode in $modes; do
     written=$out/${level}_$mode.sdc
@@ -162,19 +180,26 @@ for mode in $modes; do
         # Compare the worst slacks
         # The written SDC names one reference register for all its corners,
         # and sign-off picks the one nearest the mean at each corner, so the
-        # two may differ by that register's offset from the mean.
+        # two may differ by the clock arrivals of the two registers at this
+        # corner, taken with the 5% derate and a margin of a tenth, plus the
+        # tolerance. The tolerance covers the two tools: the project's SDC is
+        # timed in openroad on the database and the written one in sta on the
+        # hand-off netlist, and on top-route-4 they differed by 0.49 ps where
+        # both SDCs' registers were 0.14 ps apart.
+        read_apart "$out/${level}_$mode.write.log" "$stem.original.log" "$corner"
+        allowed=$(awk -v a="$apart" -v t="$tolerance" 'BEGIN { printf "%.3f", 1.1 * a + t }')
         for check in setup hold; do
             read_slack "$stem.original.log" $check
             original=$slack
             read_slack "$stem.standalone.log" $check
             standalone=$slack
-            row=$(awk -v a="$original" -v b="$standalone" -v limit="$tolerance" 'BEGIN {
+            row=$(awk -v a="$original" -v b="$standalone" -v limit="$allowed" 'BEGIN {
                 d = b - a
                 printf "%.3f,%s", d, (d <= limit && d >= -limit) ? "within" : "over"
             }')
-            echo "$level,$mode,$corner,$check,$original,$standalone,$row" >> "$compare"
+            echo "$level,$mode,$corner,$check,$original,$standalone,${row%,*},$allowed,${row#*,}" >> "$compare"
             echo "views_sdc: $mode $corner $check: project SDC $original ps, stand-alone $standalone ps," \
-                "difference ${row%,*} ps, ${row#*,} $tolerance ps"
+                "difference ${row%,*} ps, ${row#*,} $allowed ps (reference registers $apart ps apart)"
             if [ "${row#*,}" != within ]; then
                 failures=$((failures + 1))
             fi

@@ -85,6 +85,28 @@ if {[info exists ::env(VIEWS_SDC_IN)]} {
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
+
+    # Report each reference register's offset from its clock's mean arrival
+    # at every loaded corner, which bounds how far the two SDCs' slacks may
+    # differ.
+    if {![array exists ::clock_arrival::chosen] || [array size ::clock_arrival::chosen] == 0} {
+        error "the project's SDC chose no reference register"
+    }
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        set comma [string first , $key]
+        set clock [string range $key 0 [expr {$comma - 1}]]
+        set label [string range $key [expr {$comma + 1}] end]
+        set pin $::clock_arrival::chosen($key)
+        lassign [::clock_arrival::measure $clock] name pins means
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        foreach corner $corners {
+            if {![dict exists $rising $name $corner] || ![dict exists $means $corner]} {
+                error "no arrival of $clock at $label at $corner"
+            }
+            set offset [expr {([dict get $rising $name $corner] - [dict get $means $corner]) * 1e12}]
+            puts [format "views_sdc: reference %s %s %s %.3f ps" $clock $corner $label $offset]
+        }
+    }
 }
 
 # Read the wires again, since a port load set after them is timed wrongly

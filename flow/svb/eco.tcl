@@ -7,6 +7,8 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] skew.tcl]
+file delete -force $build/5_3_eco.odb $build/5_3_eco.spef
 open_stage 5_2_route 5_2_route
 set_top_layers
 set block [ord::get_db_block]
@@ -121,68 +123,82 @@ if {[llength $widened] > 0} {
     report_stage eco-clock
 }
 
-# Keep the database when it meets timing at both corners
-if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
-    puts "eco: nothing to repair"
+# Repair the scan inputs' hold with margin
+apply_scan_hold_margin
+
+# Route the changed cells' nets again, round by round
+# A round records the routed cells, repairs slew, setup and hold on the
+# extracted wires, legalises the new and resized cells around the others,
+# which stay locked, and routes only the nets whose pins changed or moved.
+# Hold takes 8 ps of margin in the first round: on top-route-4, 106
+# endpoints had less than 8 ps at FF and 1,880 less than 15 ps, and the
+# 1,984 buffers of a 15 ps margin did not route in 7 passes. The second
+# round mends what routing moved. The detailed route of each round is the
+# longest step, so there are two.
+set guard 2
+for {set round 1} {$round <= 2} {incr round} {
+    if {[worst_slack max] >= $guard && [worst_slack min] >= $guard} {
+        puts "eco: round $round not needed"
+        break
+    }
+    set routed {}
+    foreach inst [$block getInsts] {
+        dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 5 -skip_last_gasp
+    skew_late_captures
+    repair_timing -setup -setup_margin 5 -skip_last_gasp
+    if {$round == 1} {
+        repair_timing -hold -hold_margin 8
+    } else {
+        repair_timing -hold -hold_margin 4
+    }
+    report_stage eco-repaired-$round
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed $name]
+            && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    connect_supplies
+    detailed_placement -max_displacement {100 100}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    route_again [dict values $changed] 5_3_eco_$round
+    write_db $build/5_3_eco.odb
+    extract_stage 5_3_eco
+    report_stage eco-$round
+}
+check_antennas -report_file $reports/5_3_eco_antennas.rpt
+
+# Report on the extracted wires
+if {![file exists $build/5_3_eco.odb]} {
     write_db $build/5_3_eco.odb
     if {[llength $widened] > 0} {
         file copy -force $build/5_3_eco_clock.spef $build/5_3_eco.spef
     } else {
         file copy -force $build/5_2_route.spef $build/5_3_eco.spef
     }
-    exit
 }
-
-# Record every cell as routed
-set routed {}
-foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair on the extracted wires
-# Slew first, since the worst setup path of a route came from a 25 fF wire
-# on an AO21x1 at 322 ps of slew. Hold takes 15 ps of margin, because the
-# first repair here, at 5 ps, ended at -13.2 ps once its nets were routed.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 15
-report_stage eco-repaired
-
-# Legalise the new and resized cells around the others, which stay locked
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed $name]
-        && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-connect_supplies
-detailed_placement -max_displacement {100 100}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Route again every net whose pins changed or moved
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-route_again [dict values $changed] 5_3_eco
-check_antennas -report_file $reports/5_3_eco_antennas.rpt
-
-# Save, then report on the extracted wires
-write_db $build/5_3_eco.odb
-extract_stage 5_3_eco
 report_stage eco
 report_clock_arrivals eco
 report_checks -path_delay max -group_path_count 5 -scenes slow -fields {fanout cap slew} -digits 1 > $reports/eco_setup.rpt

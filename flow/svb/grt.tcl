@@ -1,8 +1,10 @@
 # Top global route
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] skew.tcl]
 open_stage 4_cts placement
 set_top_layers
+apply_scan_hold_margin
 
 # Route
 pin_access
@@ -22,6 +24,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # Repair setup, then hold at both corners
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+skew_late_captures
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 global_route -start_incremental

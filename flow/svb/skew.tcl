@@ -1,0 +1,110 @@
+# Flow-only timing targets shared by the top's global route and routed repair
+
+# Hold margin on the scan inputs
+# Flat timing counts the scan inputs' budget from the whole block's mean
+# clock arrival, whose reference register sits earlier than the top's alone:
+# on top-route-4 it found -24.5 ps of hold at FF in shift mode from
+# scan_in[33], where sign-off with the tiles' models found -6.6 ps. The flow
+# therefore repairs the scan inputs against a minimum arrival 20 ps earlier
+# than the SDC's. This only tightens the flow's target.
+proc apply_scan_hold_margin {} {
+    set margin 20
+    set_input_delay {*}$::core_outside -min -add_delay -$margin $::core_scan_in
+    set_input_delay {*}$::apb_outside -min -add_delay -$margin $::apb_scan_in
+    puts "skew: scan inputs repaired for hold against a minimum arrival of -$margin ps"
+}
+
+# Move a late capture register's clock towards the mean
+# Called after setup repair, a register that still misses setup while its
+# own outputs have time to spare is
+# clocked later by a buffer on its clock pin, one leaf net at a time. Its
+# clock arrival at SS stays at most 10 ps past the mean of the top's
+# registers, so that the registers on port paths keep their window. On
+# top-route-4 the feeder's control registers behind weight_tuser were
+# clocked about 40 ps before the mean and missed setup by up to 42 ps,
+# while paths from them had over 600 ps to spare.
+proc clock_arrival_slow {pin} {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [dict get $arrival core_clk slow]
+}
+proc db_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "skew: no instance $name"
+    }
+    return $inst
+}
+proc skew_late_captures {} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set limit [expr {[dict get $means slow] + 10e-12}]
+    # A later search frees the path ends of an earlier one: take the names
+    # first.
+    set data_pins {}
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -scenes slow] {
+        lappend data_pins [sta::get_full_name [$end pin]]
+    }
+    set leaves {}
+    foreach data_pin $data_pins {
+        set inst_name [string range $data_pin 0 [expr {[string last / $data_pin] - 1}]]
+        set clock_pin [sta::find_pin $inst_name/CLK]
+        if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+            continue
+        }
+        set after [lindex [find_timing_paths -from [list $clock_pin] -path_delay max -scenes slow] 0]
+        if {$after ne "" && [$after slack] < 200e-12} {
+            continue
+        }
+        set net [[[db_inst $inst_name] findITerm CLK] getNet]
+        dict lappend leaves [$net getName] $inst_name
+        set ::skew_data_pin($inst_name) $data_pin
+    }
+    set count 0
+    dict for {net_name insts} $leaves {
+        set insts [lsort -unique $insts]
+        for {set stage 0} {$stage < 3} {incr stage} {
+            set clock_pins {}
+            set worst 1
+            set latest 0
+            set x 0
+            set y 0
+            foreach inst_name $insts {
+                set pin [sta::find_pin $inst_name/CLK]
+                lappend clock_pins $pin
+                set latest [expr {max($latest, [clock_arrival_slow $pin])}]
+                set data_pin [sta::find_pin $::skew_data_pin($inst_name)]
+                if {$data_pin eq "NULL" || $data_pin eq ""} {
+                    error "skew: no pin $::skew_data_pin($inst_name)"
+                }
+                set end [lindex [find_timing_paths -to [list $data_pin] -path_delay max -scenes slow] 0]
+                if {$end ne ""} {
+                    set worst [expr {min($worst, [$end slack])}]
+                }
+                set location [[db_inst $inst_name] getLocation]
+                set x [expr {$x + [lindex $location 0]}]
+                set y [expr {$y + [lindex $location 1]}]
+            }
+            if {$worst >= 0 || $latest + 25e-12 > $limit} {
+                break
+            }
+            set n [llength $insts]
+            set current [[[db_inst [lindex $insts 0]] findITerm CLK] getNet]
+            set serial 0
+            while {[[ord::get_db_block] findInst useful_skew_$serial] ne "NULL"} {
+                incr serial
+            }
+            set name useful_skew_$serial
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$current getName] -load_pins $clock_pins \
+                -buffer_name $name -net_name $name \
+                -location [list [ord::dbu_to_microns [expr {$x / $n}]] [ord::dbu_to_microns [expr {$y / $n}]]]
+            set_dont_touch [get_cells $name]
+            incr count
+            puts [format "skew: %s before %s on %s (worst %.1f ps, clock at %.1f ps, mean + 10 at %.1f ps)" \
+                $name [join $insts {, }] $net_name [expr {$worst * 1e12}] [expr {$latest * 1e12}] [expr {$limit * 1e12}]]
+        }
+    }
+    puts "skew: $count buffers for useful skew"
+}
+
