@@ -76,9 +76,15 @@ HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: views signoff
+.PHONY: views handoff signoff
 
-views: tile-views tile-final top-final top-views
+views:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory TOP_REQUIRE_ROUTED_VIEWS=1 top-final top-views
+	$(MAKE) --no-print-directory handoff
+
+# The views from built levels
+handoff: tile-views tile-final top-final top-views
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/svb_tile $(HANDOFF)/svb $(HANDOFF_WORK)
 	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/svb_tile/svb_tile.gds
@@ -113,9 +119,13 @@ views: tile-views tile-final top-final top-views
 # views come last, so that a view that fails its own check stops no sign-off
 # step.
 SIGNOFF_STEPS := tile-signoff top-signoff flat-timing top-check tile-check tile-scan-final top-scan-final \
-	reset-x latency views
+	reset-x latency handoff
 
-signoff: tile-views tile-final top-final top-views
+# The tile is built in a make of its own first, so that the top's make
+# starts with the routed tile's views.
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory TOP_REQUIRE_ROUTED_VIEWS=1 top-final top-views
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # Checks of the routed levels

@@ -228,6 +228,14 @@ TOP_VIEWS_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TILE_VIEW=$(1) TILE_ODB=$(2) \
 
 top-tile-views: $(TOP_BUILD)/views/svb_tile.lef $(TOP_BUILD)/views/svb_tile_slow.lib
 
+# Make reads which views exist once, when it starts, so that in one make
+# from an empty build folder the top took the placed tile's views while the
+# tile was routed. A make that must build the top on the routed tile says so.
+ifeq ($(TOP_REQUIRE_ROUTED_VIEWS),1)
+ifneq ($(words $(TOP_ROUTED_VIEWS)),4)
+$(error the top needs the routed tile's four views, and $(TOP_TILE_BUILD)/views holds $(words $(TOP_ROUTED_VIEWS)))
+endif
+endif
 ifeq ($(words $(TOP_ROUTED_VIEWS)),4)
 # The tile's own files are stamped but not made from here, so that no
 # stage of the top ever starts one of the tile's.
