@@ -49,3 +49,9 @@ top-route-4,global route,-43.6,-215.8,5.9,0.00,,
 top-route-4,detailed route,-41.3,-126.0,-4.5,,0,
 top-route-4,routed repair,-21.0,-21.0,15.0,,948,
 top-route-4,final,-42.2,-131.7,-6.5,,0,
+top-grt-8,global route,-136.3,-1371.9,6.3,,,
+make-signoff-1,tile final,,,,,0,
+top-eco-2,routed repair round 1,-19.6,-56.3,7.1,,0,
+top-eco-2,routed repair round 2,-42.7,-141.5,6.9,,0,
+top-eco-2,final,-42.6,-140.7,6.8,,0,
+make-signoff-2,global route,-32.7,-206.2,7.7,,,

@@ -10,21 +10,23 @@ the depth of the accepted path and the bonus token. It is built for ASAP7 at
 a hardened tile `svb_tile`, each with two node rows, and eight
 `fakeram7_256x256` banks.
 
-![Routed top (run top-route-4): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/top-route-4.png)
+![Routed top (run top-eco-2): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/top-eco-2.png)
 
 ## Status
 
 The tile `svb_tile` is routed and signed off at its own level: its whole
 `signoff run` gives SIGNOFF PASS in both modes at SS, TT and FF (run
-tile-signoff-4, commit 2e50c67), now with a hold budget of 30 ps on its
-own result slot. The top `svb` is routed with 0 router markers and
-streamed to a GDS (run top-route-4, flow of commit 33fea68), but without
-its routed repair, whose detailed route had not converged when the run was
-stopped. Its whole `signoff run` gives SIGNOFF FAIL on slack and
-electrical only (27 checks pass), and flat timing with all eight routed
-tiles meets every neighbour group and holds the block's skew to 93.1 ps.
-The design as a whole is **not signed off**. The RTL is frozen at ba9531d
-(see the plan).
+tile-signoff-4, commit 2e50c67), with a hold budget of 30 ps on its own
+result slot; a rebuild from a clean checkout of commit f3058f6 gave the
+same files byte for byte (make-signoff-1). The top `svb` is routed,
+repaired after routing and streamed to a GDS (run top-eco-2: the routed
+repair of commit f3058f6 on the routed database of top-route-4). Its
+whole `signoff run` gives SIGNOFF FAIL on slack and electrical only (27
+checks pass): setup misses by 42.9 ps at SS on 6 weight-input paths and 10
+pins are over the slew limit; hold is met everywhere. Flat timing with all
+eight routed tiles meets every neighbour group and holds the block's skew
+to 92.3 ps. The design as a whole is **not signed off**. The RTL is
+frozen at ba9531d (see the plan).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -40,13 +42,13 @@ The design as a whole is **not signed off**. The RTL is frozen at ba9531d
 | skew in a tile | 80 ps | 59.6 ps at SS (flat timing: 59.6 ps at SS, 36.3 ps at FF) | tile-signoff-4, top-route-4 |
 | static IR drop in a tile | 0.6% | 0.149% | tile-signoff-4, 2e50c67 |
 | tile DRC, LVS, routing | clean | clean (router and trace 0 markers) | tile-signoff-4, 2e50c67 |
-| SLVT share of cells, whole block | at most 32% | 19.0% of logic and clock cells, routed | `scripts/check_top.py` on top-route-4, 33fea68 |
-| channels, pin offsets between tiles | 10 um, 0 | 4.32 and 6.48 um, 0 nm, all 2,160 link pin pairs one net each | `scripts/check_top.py` on top-route-4, 33fea68 |
-| top setup / hold, routed | met | -42.3 ps at SS (7 endpoints, weight inputs into the feeder's control registers) / -1.4 ps at FF (5) and -6.6 ps in shift (6), without the routed repair (open) | sign-off run of top-route-4, 33fea68 |
-| skew across the block | 100 ps | 93.1 ps at SS, 71.2 ps at FF (flat timing with all eight routed tiles) | top-route-4, 33fea68 |
-| neighbour links, flat timing | met | every group met; least hold at FF 0.4 ps (`result_n0`) and 12.1 ps (`result_s0`) | top-route-4, 33fea68 |
-| top routing, DRC, LVS, static drop | clean, 2.4% | 0 router markers, DRC clean, LVS pass (metal traced to pins), 0.54% static drop; port skew 37.4 ps against 47.2 ps and clock slew within 60 ps (clocks pass) | sign-off run of top-route-4, 33fea68 |
-| power at TT, sustained workload (bench `test=workload`) | | 149.8 mW: tiles 77.0, SRAM banks 56.0 (estimate, typical view plus the 4 mW budget each), strip logic 10.2, clock tree 6.6; 1.8 mW of it leakage (`scripts/power_split.py`) | sign-off run of top-route-4, 33fea68 |
+| SLVT share of cells, whole block | at most 32% | 19.0% of logic and clock cells, routed | `scripts/check_top.py` on top-eco-2, f3058f6 |
+| channels, pin offsets between tiles | 10 um, 0 | 4.32 and 6.48 um, 0 nm, all 2,160 link pin pairs one net each | `scripts/check_top.py` on top-eco-2, f3058f6 |
+| top setup / hold, routed | met | -42.9 ps at SS (6 endpoints, `weight_tuser[21]` into the feeder's input-stage control registers, open) / +1.0 ps at FF, met in both modes; slew: 10 pins over 320 ps, worst 334 ps (open) | sign-off run of top-eco-2, f3058f6 |
+| skew across the block | 100 ps | 92.3 ps at SS, 70.7 ps at FF (flat timing with all eight routed tiles) | top-eco-2, f3058f6 |
+| neighbour links, flat timing | met | every group met; least hold at FF 1.4 ps (`result_n0`) and 12.6 ps (`result_s0`); the design as a whole misses setup by 30.0 ps at SS and shift hold by 9.4 ps at FF (`act_tdata[25]`) | top-eco-2, f3058f6 |
+| top routing, DRC, LVS, static drop | clean, 2.4% | 0 router markers, DRC clean (217 of 1,083 windows), LVS pass (metal traced to pins), 0.54% static drop; port skew 36.7 ps against 47.2 ps and clock slew 52.0 ps (clocks pass) | sign-off run of top-eco-2, f3058f6 |
+| power at TT, sustained workload (bench `test=workload`) | | 149.8 mW: tiles 77.0, SRAM banks 56.0 (estimate, typical view plus the 4 mW budget each), strip logic 10.2, clock tree 6.6; 1.8 mW of it leakage (`scripts/power_split.py`) | sign-off run of top-eco-2, f3058f6 |
 | line and branch coverage | 90% | 100% lines, 98.9% branches | `signoff --only coverage`, bee0d15 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, bee0d15 |
 
@@ -54,32 +56,43 @@ Closed: the specification and review table, the RTL of every unit (frozen),
 the self-checking testbench with twelve runs, coverage and mutants in CI,
 the tile from synthesis to GDS with its whole sign-off run (SIGNOFF PASS)
 and a scan shift through its routed chains, and the top from synthesis to
-a routed GDS with 0 router markers. On the top: the feeder's gated
-registers in compact groups (port skew and clock slew now pass), every
+a routed and repaired GDS with 0 router markers. On the top: the feeder's
+gated registers in compact groups (port skew and clock slew pass), every
 port buffered by its pin, the south pins clear of the supply straps and a
-gap between stacked banks (routing passes), every abutted link kept one
-net, the block's skew under 100 ps and every neighbour link met in flat
-timing, the layout check, and the scan shift through all 40 routed chains.
+gap between stacked banks (routing and DRC pass), every abutted link kept
+one net, hold met at every corner in both modes (the routed repair now
+adds 143 hold buffers instead of 1,984, and its route ends at 0 markers),
+the block's skew under 100 ps and every neighbour link met in flat timing,
+the layout check, and the scan shift through all 40 routed chains.
 
-Open, also listed in `signoff/pending`: the top's routed repair, whose
-detailed route did not converge in the run (948 markers after 7 of 20
-passes), so that the routed top misses setup by 42.3 ps at SS on 7 endpoints and hold by up to 6.6 ps at FF, and has 64 internal pins over the slew limit; the result-stream
-limit below K = 128 (the rate is K / 128 in projection and tree attention,
-against one beat per cycle in every mode). The tiles' timing models of
-tile-signoff-4 are up to 53.8 ps optimistic on setup and 31.7 ps on hold
-against flat timing of top-route-4 (`scripts/model_vs_flat.sh`, integration
-notes), so the top's sign-off figures across a tile edge must
-be read beside flat timing.
+Open, also listed in `signoff/pending`: setup at SS on the weight inputs
+into the feeder's input-stage control registers (-42.9 ps in sign-off,
+-30.0 ps in flat timing; each repair round met it within 8 ps on estimated
+wires and lost it again in routing, cause not traced), 10 pins over the
+slew limit (worst 334 ps against 320 ps), shift-mode hold of -9.4 ps at
+FF in flat timing on `act_tdata[25]` (met in sign-off with the tiles'
+models); and the result-stream limit below K = 128 (the rate is K / 128 in
+projection and tree attention, against one beat per cycle in every mode).
+The tiles' timing models of tile-signoff-4 are up to 53.8 ps optimistic on
+setup and 31.7 ps on hold against flat timing of top-route-4
+(`scripts/model_vs_flat.sh`, integration notes), so the top's sign-off
+figures across a tile edge must be read beside flat timing.
 
-`make signoff` ran as one command on this flow up to the top's routed
-repair, on a build folder that held the tile; it was stopped there, and
-the rest of the top's stages, its sign-off run and the checks of
-top-route-4 were run by hand on the routed database. It has not been run
-from an empty build folder. The commands of `make views`, run by hand on
-top-route-4, wrote every view but the top's SDCs: they stopped at the
-top's stand-alone SDC, whose setup at TT differs from the project's SDC by 1.017 ps against the
-1.0 ps that the check allows, so no manifest was written. Release 1.0 has
-not been cut, because the top is not signed off.
+`make signoff` has not yet run to its end as one command. From a clean
+checkout of commit f3058f6 (make-signoff-1) it rebuilt the tile exactly and
+then stopped at the top's tree, because make had given the top the placed
+tile's views; commit d4a6764 builds the tile in a make of its own first.
+A second run on that commit, on the same checkout with the tile built, was
+stopped in the top's detailed route to give its cores to the sign-off of
+top-eco-2; up
+to global route its figures equalled those of the trials (setup -32.7 ps
+at SS, hold +7.7 ps at FF). The top of top-eco-2 was finished, signed off
+and checked by hand with the commands of `flow/top.mk` and of the
+`signoff` target. `make views` has not been run as one command; its
+commands, run by hand on top-route-4, stopped at the top's stand-alone SDC
+with the old fixed 1.0 ps allowance, which now allows for the distance
+between the two SDCs' reference registers (up to 11.8 ps on `apb_clk` at
+TT). Release 1.0 has not been cut, because the top is not signed off.
 
 ## Using the repository
 
