@@ -703,8 +703,9 @@ applies. These items are open, with the figures of the runs named:
 * Setup at SS on the weight inputs into the feeder's input-stage control
   registers, worst -42.9 ps from ``weight_tuser[21]`` to ``u_feeder.in_final``
   (6 endpoints, -142.2 ps in all), so the 470 ps budget of ``weight_*`` is
-  not met at SS (sign-off run of top-eco-2). Each repair round met it
-  within 8 ps on estimated wires and lost it again in routing.
+  not met at SS (sign-off run of top-eco-2). The routed repair most likely timed
+  it on the global route's estimates, about 40 ps better than the extracted
+  wires, and left its cells as they were.
 * Slew over the cells' limit of 320 ps on 10 pins at SS, worst 334 ps at
   ``u_accept.u_copy_gate.u_gate/SE`` (sign-off run of top-eco-2).
 * Flat timing of top-eco-2 misses setup by 30.0 ps at SS (the same

@@ -64,11 +64,18 @@ What it shows
   first pass of every route walks the whole die, and each marker near a
   new or resized cell rips up its neighbours.
 - Setup on the port path does not hold through routing. Each round's
-  repair brings it to -2.3 to -7.8 ps on estimated wires, and its route
-  takes it back to -19.6 and -42.7 ps. The cause was not traced. A likely
-  one, not checked, is that legalisation may move a resized cell up to
-  100 um (the limit set against DPL-0036 at global route), so that a cell
-  sized up on the critical path lands away from its nets.
+  repair brings it to -2.3 to -7.8 ps, and its route takes it back to
+  -19.6 and -42.7 ps. The worst path of the final database
+  (``weight_tuser[21]`` into ``u_feeder.in_final``) has the same eleven
+  cells, masters and places as on top-route-4 (compared by script on both
+  databases), so the repair never changed it. The likely cause, inferred
+  from these figures and not checked in the tool: once
+  ``global_route -start_incremental`` has run, the repair times on the
+  global route's estimates, where this path is about 40 ps better than
+  extracted (-2.3 ps against -42.7 ps), so it saw nothing to repair.
+  A first idea, not tried: repair before the incremental global route
+  starts, on the extracted wires, or give the weight inputs the 40 ps of
+  estimate error as a flow-only setup margin.
 - The later clock of one leaf gave the feeder's control registers about
   25 ps; their window stays limited by the 10 ps past the mean that the
   port budgets allow.

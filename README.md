@@ -67,8 +67,9 @@ the layout check, and the scan shift through all 40 routed chains.
 
 Open, also listed in `signoff/pending`: setup at SS on the weight inputs
 into the feeder's input-stage control registers (-42.9 ps in sign-off,
--30.0 ps in flat timing; each repair round met it within 8 ps on estimated
-wires and lost it again in routing, cause not traced), 10 pins over the
+-30.0 ps in flat timing; the routed repair most likely timed it on the global route's
+estimates, about 40 ps better than the extracted wires, and left it as it
+was), 10 pins over the
 slew limit (worst 334 ps against 320 ps), shift-mode hold of -9.4 ps at
 FF in flat timing on `act_tdata[25]` (met in sign-off with the tiles'
 models); and the result-stream limit below K = 128 (the rate is K / 128 in
