@@ -123,20 +123,23 @@ if {[llength $widened] > 0} {
     report_stage eco-clock
 }
 
-# Repair the scan inputs' hold with margin
+# Repair the scan and stream inputs' hold with margin
 apply_scan_hold_margin
 
-# Route the changed cells' nets again, round by round
-# A round records the routed cells, repairs slew, setup and hold on the
+# Repair once, then route the changed cells' nets again
+# The repair records the routed cells, repairs slew, setup and hold on the
 # extracted wires, legalises the new and resized cells around the others,
 # which stay locked, and routes only the nets whose pins changed or moved.
-# Hold takes 8 ps of margin in the first round: on top-route-4, 106
-# endpoints had less than 8 ps at FF and 1,880 less than 15 ps, and the
-# 1,984 buffers of a 15 ps margin did not route in 7 passes. The second
-# round mends what routing moved. The detailed route of each round is the
-# longest step, so there are two.
+# Hold takes 8 ps of margin: on top-route-4, 106 endpoints had less than
+# 8 ps at FF and 1,880 less than 15 ps, and the 1,984 buffers of a 15 ps
+# margin did not route in 7 passes. There is one round. The repair times
+# the nets that it changes on global-route estimates, not on extracted
+# wires (the resizer's post-route parasitics, OpenROAD issue "RSZ/DRT: call
+# incremental DRT when updating parasitics from detailed routing"), and on
+# top-eco-2 a second round that way took setup at SS from -19.6 ps to
+# -42.7 ps after routing, while its repair had estimated -2.3 ps.
 set guard 2
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 1} {incr round} {
     if {[worst_slack max] >= $guard && [worst_slack min] >= $guard} {
         puts "eco: round $round not needed"
         break
@@ -146,15 +149,15 @@ for {set round 1} {$round <= 2} {incr round} {
         dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
-    repair_design
+    # Slew and load are repaired 10% inside their limits, because the
+    # route of the changed nets moves the others' wires: on top-eco-2 each
+    # round's repair left no slew miss on its estimates, and the routed
+    # result had 10 pins over 320 ps at SS (worst 334 ps).
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     skew_late_captures
     repair_timing -setup -setup_margin 5 -skip_last_gasp
-    if {$round == 1} {
-        repair_timing -hold -hold_margin 8
-    } else {
-        repair_timing -hold -hold_margin 4
-    }
+    repair_timing -hold -hold_margin 8
     report_stage eco-repaired-$round
 
     set locked {}
