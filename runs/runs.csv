@@ -56,3 +56,4 @@ top-eco-2,routed repair round 2,-42.7,-141.5,6.9,,0,
 top-eco-2,final,-42.6,-140.7,6.8,,0,
 make-signoff-2,global route,-32.7,-206.2,7.7,,,
 top-grt-9,global route,-41.0,-421.9,0.8,,,
+top-grt-10,global route,-30.0,-148.7,0.2,,,

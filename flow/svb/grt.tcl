@@ -22,8 +22,15 @@ connect_supplies
 detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-# Repair setup, then hold at both corners
+# Straighten the failing paths, then repair setup, then hold at both corners
 estimate_parasitics -global_routing
+global_route -start_incremental
+straighten_critical_paths
+connect_supplies
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file $reports/congestion_straighten.rpt
+estimate_parasitics -global_routing
+report_stage grt-straightened
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 skew_late_captures
 repair_timing -setup -setup_margin 10 -skip_last_gasp

@@ -114,3 +114,87 @@ proc skew_late_captures {} {
     puts "skew: $count buffers for useful skew"
 }
 
+
+# Straighten the failing paths
+# A gate on a failing setup path that lies outside the box between the pin
+# that drives it on the path and the pin that it drives on the path is
+# moved to the nearest point of that box, when that is more than 5 um
+# away; legalisation then finds it a site. The gate's other nets may get
+# longer, and the setup repair that follows times them. On make-signoff-3
+# the weight-input path ran from the feeder's logic at x = 134 um back to an
+# AND3x4 at x = 59 um and out again to u_feeder.in_final at x = 138 um, two
+# nets of 17.6 and 25.3 fF on a path that missed setup by 38 ps.
+proc pin_point {name} {
+    set slash [string last / $name]
+    if {$slash < 0} {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set inst [db_inst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [$inst getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [list $x $y]
+}
+proc straighten_critical_paths {} {
+    set reach [ord::microns_to_dbu 5]
+    set moved {}
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1 -scenes slow] {
+        set names {}
+        foreach pin [[$end path] pins] {
+            lappend names [get_full_name $pin]
+        }
+        # The path's pins run from its start to its end: a gate's input pin
+        # and output pin stand next to each other, with the pin that drives
+        # it before them and the pin that it drives after them. A clock gate
+        # has a GCLK pin and no CLK pin, and stays out, as a register does.
+        # The clock's pins come first on a path from a register: start
+        # after the last clock pin.
+        set first 1
+        for {set i 0} {$i < [llength $names]} {incr i} {
+            if {[string match */CLK [lindex $names $i]]} {
+                set first [expr {$i + 2}]
+            }
+        }
+        for {set i $first} {$i + 2 < [llength $names]} {incr i} {
+            set in [lindex $names $i]
+            set out [lindex $names [expr {$i + 1}]]
+            set slash [string last / $in]
+            if {$slash < 0 || [string range $out 0 $slash] ne [string range $in 0 $slash]} {
+                continue
+            }
+            set inst_name [string range $in 0 [expr {$slash - 1}]]
+            if {[dict exists $moved $inst_name]} {
+                continue
+            }
+            set inst [db_inst $inst_name]
+            set master [$inst getMaster]
+            if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch] || [$master isBlock]
+                    || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+                continue
+            }
+            lassign [pin_point [lindex $names [expr {$i - 1}]]] x1 y1
+            lassign [pin_point [lindex $names [expr {$i + 2}]]] x2 y2
+            set box [$inst getBBox]
+            set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+            set tx [expr {min(max($cx, min($x1, $x2)), max($x1, $x2))}]
+            set ty [expr {min(max($cy, min($y1, $y2)), max($y1, $y2))}]
+            if {abs($tx - $cx) + abs($ty - $cy) <= $reach} {
+                continue
+            }
+            lassign [$inst getLocation] ox oy
+            $inst setLocation [expr {$ox + $tx - $cx}] [expr {$oy + $ty - $cy}]
+            dict set moved $inst_name 1
+            puts [format "straighten: %s (%s) from (%.1f, %.1f) to (%.1f, %.1f) um, slack %.1f ps" \
+                $inst_name [$master getName] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] \
+                [ord::dbu_to_microns $tx] [ord::dbu_to_microns $ty] [expr {[$end slack] * 1e12}]]
+        }
+    }
+    puts "straighten: [dict size $moved] gates moved"
+    return [dict size $moved]
+}
