@@ -149,11 +149,10 @@ for {set round 1} {$round <= 1} {incr round} {
         dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
-    # Slew and load are repaired 10% inside their limits, because the
-    # route of the changed nets moves the others' wires: on top-eco-2 each
-    # round's repair left no slew miss on its estimates, and the routed
-    # result had 10 pins over 320 ps at SS (worst 334 ps).
-    repair_design -slew_margin 10 -cap_margin 10
+    # Slew and load are repaired at their limits. With 10% of margin the
+    # repair of make-signoff-3 stopped with RSZ-3006: it tried to put a
+    # buffer before an output port's buffer, which is kept from repair.
+    repair_design
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     skew_late_captures
     repair_timing -setup -setup_margin 5 -skip_last_gasp
