@@ -8,16 +8,17 @@ its south edge. This page tells you how to place, connect, power, clock and
 time it. The port and register behaviour is in the interface guide
 (Interface of rhubarb-svb).
 
-Every figure here names the run that made it. The top's figures come from
-run top-route-4, whose stages ran the flow of commits ec269c5 to 33fea68 on
-the tile of run tile-signoff-4 (commit 2e50c67). Its routed repair was not
-finished, so its final layout, sign-off run, flat timing and the comparison
-of the tiles' models were all made from its detailed route. The top's
-hand-off views, timing models and SDCs and the scan check are still those
-of run top-route-3 (commit 409c7cd), and so are the tile's hand-off views
-(tile-signoff-3). The tile's other figures come from tile-signoff-4. Check
-the run named beside a figure before you rely on it. Figures that rest on
-the SRAM's abstract or on its typical-only timing are marked as estimates.
+Every figure here names the run that made it. Release 1.0 is commit
+768648c, and its figures come from run make-signoff-3: ``make signoff`` from
+a clean checkout, with the tile of that run (byte for byte the tile of
+tile-signoff-4) in every copy. The hand-off views, the sign-off figures, the
+static drop, the power, flat timing, the layout and scan checks and the
+comparison of the tiles' models below are from that run. The outline, the
+pins and the supply grid are those of run top-route-4, which make-signoff-3
+repeats (the placed DEF's pins and outline are the same); the clock
+arrivals quoted from top-route-4 say so. Check the run named beside a
+figure before you rely on it. Figures that rest on the SRAM's abstract or on
+its typical-only timing are marked as estimates.
 
 Outline
 -------
@@ -48,8 +49,7 @@ of run top-route-4.
 
 Nothing of the block lies in the notch on any layer. The routed database has
 placement and routing blockages over it, and no pin, strap or row reaches
-it. The abstract (``svb.lef``) written from the detailed route of run
-top-route-4 obstructs M1 to M9 over the rest of the outline and leaves the
+it. The abstract (``svb.lef``) of run make-signoff-3 obstructs M1 to M9 over the rest of the outline and leaves the
 notch open. It has no obstruction on Pad, so your bumps and Pad shapes can
 reach the M9 supply straps. Its SIZE is the bounding box, so your placer
 must take the notch from the obstructions or from the ``notch`` property,
@@ -107,7 +107,7 @@ Apart from the two clocks, each signal port that is used meets a single
 buffer placed beside its pin. The buffers are locked and the port nets are
 kept from repair (706 ports in run top-route-4, with 50 more tied or
 unread), so the pin capacitance you see is that of one buffer input. The
-sign-off run of top-route-4 found no port that meets logic without a
+sign-off run of make-signoff-3 found no port that meets logic without a
 buffer.
 
 Port budgets
@@ -226,15 +226,15 @@ whole length:
      - tile-signoff-4, over its 17 M6 straps of each net
    * - top
      - 2.4% (16.8 mV)
-     - 0.48% (3.36 mV) on VDD, 0.54% (3.77 mV) on VSS, an estimate
-     - sign-off run of top-route-4, over its 53 M9 straps of each net, each
-       tile at 9.623 mW and each SRAM at 7.0 mW
+     - 0.47% (3.30 mV) on VDD, 0.54% (3.78 mV) on VSS, an estimate
+     - sign-off run of make-signoff-3, over its 53 M9 straps of each net,
+       each tile at 9.623 mW and each SRAM at 7.0 mW
 
 The top's figure is an estimate, because each SRAM was counted at the
 3.0 mW of its Liberty view at TT plus the 4 mW that the top's limits give
 for its array. A cell inside a tile sees the top's drop at the tile's straps
 plus the tile's own, at most 0.69% on these figures. Of the block's 2.4%,
-1.86% (13.0 mV) is unused in run top-route-4. Everything above the M9
+1.86% (13.0 mV) is unused in run make-signoff-3. Everything above the M9
 straps is left to the chip, and so is the drop along each strap between
 your feed points, because the block's figures held every strap ideal from
 end to end.
@@ -300,9 +300,13 @@ arrival). The mean is the reference of every port budget.
      - 159.6
      - 35.3
 
-Every port register of ``core_clk`` lies within 27.8 ps of the mean at SS,
+Every port register of ``core_clk`` lies within 24.5 ps of the mean at SS,
 inside the 47.2 ps that the port budgets allow, and the clock slew is at
-most 52.2 ps at TT against a limit of 60 ps (sign-off run of top-route-4).
+most 52.1 ps at TT against a limit of 60 ps (sign-off run of
+make-signoff-3, whose ``core_clk`` mean is 704.9 ps at SS and 435.0 ps at
+FF by the flow's report of its routed repair). In flat timing of
+make-signoff-3 the spread across the whole block is 95.0 ps at SS and
+71.4 ps at FF.
 Flat timing (``scripts/flat_timing.sh``, SS and FF only) of the same layout
 gives these arrivals:
 
@@ -392,8 +396,8 @@ and ``scan_en`` are 1 and both clocks run at 100 MHz. ``scan_mode`` also
 bypasses the reset synchronisers, so the tester drives both resets in step
 with the shift clocks.
 
-The 40 chains below were traced in the routed top of run top-route-4 with
-its eight tiles, and a pattern was shifted through each
+The 40 chains below were traced in the routed top of run make-signoff-3
+with its eight tiles, and a pattern was shifted through each
 (``scripts/scan_shift.py``, 32,906 flops in all):
 
 .. list-table::
@@ -418,7 +422,7 @@ its eight tiles, and a pattern was shifted through each
      - ``apb_clk``
      - 454
 
-``scan_out`` is numbered alike. Placement of top-route-4 stitched the top's
+``scan_out`` is numbered alike. Placement of make-signoff-3 stitched the top's
 own chains to the same lengths. Every scan flop has only a QN output, so a
 chain of odd length gives its data out inverted. Of these, the 24 tile
 chains of 821 flops invert and the others do not.
@@ -433,7 +437,7 @@ K = 4,096, ``core_clk`` at 0.943 ns, 14,266 ns simulated without cell
 delays, so glitch power is left out). The tile's figure is that of
 ``u_tile_s0`` in the same testbench run, and the top counts every copy with
 it. The split below is by ``scripts/power_split.py`` from the sign-off runs
-of top-route-4 and tile-signoff-4:
+of both levels in make-signoff-3:
 
 .. list-table::
    :header-rows: 1
@@ -457,20 +461,20 @@ of top-route-4 and tile-signoff-4:
    * - clock tree of the strip
      - 6.61
      - 0.008
-     - 6.61
+     - 6.62
      - 4.4%
    * - strip logic (registers and gates)
-     - 10.14
-     - 0.062
-     - 10.20
+     - 10.16
+     - 0.063
+     - 10.22
      - 6.8%
    * - total
-     - 147.97
-     - 1.800
-     - 149.77
+     - 148.01
+     - 1.801
+     - 149.81
      -
 
-Leakage is 1.800 mW of the total (1.2%). Inside a tile, the clock tree takes
+Leakage is 1.801 mW of the total (1.2%). Inside a tile, the clock tree takes
 1.93 mW and the registers and gates 7.69 mW of the 9.62 mW, leakage
 (0.087 mW) included.
 
@@ -479,10 +483,15 @@ Hand-off views
 
 ``make views`` collects the views of both levels in ``build/handoff``, with a
 ``MANIFEST`` of their SHA-256 sums that you can check with
-``sha256sum -c MANIFEST`` in that folder. It has not yet been run as one
-command on this flow. The timing models and stand-alone SDCs quoted below
-were written by the same scripts run directly on the files of runs
-top-route-3 and tile-signoff-3.
+``sha256sum -c MANIFEST`` in that folder. In run make-signoff-3 (release
+1.0), whose last step is the same hand-off step, every view below was
+written, and the step then stopped before it copied the top's stand-alone
+SDCs and wrote the ``MANIFEST``: the top's stand-alone ``func`` SDC gave
+-26.4 ps of setup at SS where the project's SDC gives -24.3 ps, 2.1 ps
+apart against the 1.1 ps that the check allows (every other corner, mode
+and check of both levels was within it, the tile's at 0.33 ps at most).
+The stand-alone SDC is the pessimistic one there; the cause is not yet
+found. The top's SDCs of this run are therefore not part of the release.
 
 .. list-table::
    :header-rows: 1
@@ -493,35 +502,35 @@ top-route-3 and tile-signoff-3.
      - made by
    * - ``svb/svb.gds``
      - layout of the top with the tiles merged
-     - top-route-3, 409c7cd
+     - make-signoff-3, 768648c
    * - ``svb/svb.lef``
      - abstract, with the notch open and named in ``notch``
-     - top-route-3, 409c7cd
+     - make-signoff-3, 768648c
    * - ``svb/svb.v``
      - gate-level netlist, with the tiles and SRAMs as instances
-     - top-route-3, 409c7cd
+     - make-signoff-3, 768648c
    * - ``svb/svb.spef``
      - parasitics of the top's own nets
-     - top-route-3, 409c7cd
+     - make-signoff-3, 768648c
    * - ``svb/svb_slow.lib``, ``svb_typ.lib``, ``svb_fast.lib``
      - timing models at SS, TT and FF (``scripts/views_top_models.tcl``)
-     - from top-route-3
+     - make-signoff-3, 768648c
    * - ``svb/svb_func.sdc``, ``svb_shift.sdc``
      - stand-alone constraints of each mode (``scripts/views_sdc.sh``)
-     - from top-route-3
+     - not released: written in make-signoff-3 but 2.1 ps off at SS (above)
    * - ``svb_tile/svb_tile.gds``, ``.lef``, ``.v``, ``.spef``
      - layout, abstract, netlist and parasitics of the tile
-     - tile-signoff-3, e8f343d
+     - make-signoff-3, 768648c
    * - ``svb_tile/svb_tile_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - the tile's timing models, which the top is timed with
-     - tile-signoff-3, e8f343d
+     - make-signoff-3, 768648c
    * - ``svb_tile/svb_tile_views.sdc``
      - the constraints the tile's models were written with
-     - tile-signoff-3, e8f343d
+     - make-signoff-3, 768648c
    * - ``svb_tile/svb_tile_func.sdc``, ``svb_tile_shift.sdc``
      - stand-alone constraints of each mode, with the 30 ps hold budget of
        the result slot that commit 2e50c67 added
-     - from tile-signoff-3
+     - make-signoff-3, 768648c
 
 The kit has only an abstract of ``fakeram7_256x256``, so each bank's place
 in ``svb.gds`` is an empty cell of the SRAM's LEF size. Merge the SRAM's
@@ -632,9 +641,9 @@ The top is signed off with every tile timed by its model. Flat timing times
 the routed netlists of both levels together, with the tile's parasitics in
 every copy. ``scripts/model_vs_flat.sh`` times the top with the tiles'
 models at SS and FF and sets each neighbour group of flat timing beside it.
-The figures below are from func mode on run top-route-4 with the views of
-tile-signoff-4. A positive difference means that the models give more slack
-than flat timing:
+The figures below are from func mode on run make-signoff-3 (the tile's
+views are those of tile-signoff-4 byte for byte). A positive difference
+means that the models give more slack than flat timing:
 
 .. list-table::
    :header-rows: 1
@@ -647,36 +656,37 @@ than flat timing:
      - hold FF
      - most optimistic group
    * - chain hop into each tile
-     - +13.3 to +38.3
-     - -14.6 to +31.7
-     - +1.4 to +23.3
-     - -15.7 to +20.4
-     - setup at SS, ``chain_feeder_s0`` +38.3
+     - +13.4 to +38.2
+     - -15.9 to +31.8
+     - +1.3 to +24.0
+     - -14.9 to +20.4
+     - setup at SS, ``chain_feeder_s0`` +38.2
    * - activation slot 0
-     - -21.3 to +53.8
-     - -13.3 to +21.8
-     - -46.9 to +34.6
-     - -13.3 to +22.3
-     - setup at SS, ``act_s0`` +53.8
+     - -18.8 to +49.4
+     - -13.5 to +22.2
+     - -45.4 to +34.6
+     - -13.4 to +21.8
+     - setup at SS, ``act_n2`` +49.4
    * - result slot to the collector
-     - -69.6 to -26.8
-     - +24.0 to +29.6
-     - -64.6 to -27.8
-     - +19.6 to +26.7
-     - hold at SS, ``result_n0`` +29.6
+     - -74.2 to -27.3
+     - +24.0 to +29.7
+     - -68.2 to -27.9
+     - +20.0 to +26.9
+     - hold at SS, ``result_n0`` +29.7
    * - credit slot 0
-     - +27.8 to +49.9
-     - -13.8 to +5.3
-     - +21.6 to +32.6
-     - -16.5 to -2.3
-     - setup at SS, ``credit_n0`` +49.9
+     - +27.9 to +52.9
+     - -16.2 to +5.2
+     - +22.0 to +32.3
+     - -16.6 to -2.4
+     - setup at SS, ``credit_n0`` +52.9
 
-The largest difference is 69.6 ps (``result_n1`` setup at SS, where the
-models are pessimistic). The models are optimistic by up to 53.8 ps on setup
-(``act_s0`` at SS) and by up to 31.7 ps on hold (``chain_n0_n1`` at SS). On
-the result links at FF, flat timing now finds +12.1 ps of hold at
-``u_tile_s0`` and +0.4 ps at ``u_tile_n0``, where the models give +31.7 ps
-and +27.1 ps.
+The largest difference is 74.2 ps (``result_n1`` setup at SS, where the
+models are pessimistic). The models are optimistic by up to 52.9 ps on setup
+(``credit_n0`` at SS) and by up to 31.8 ps on hold (``chain_n0_n1`` at SS).
+On the result links at FF, flat timing finds +12.8 ps of hold at
+``u_tile_s0`` and +0.7 ps at ``u_tile_n0``, where the models give +32.8 ps
+and +27.6 ps. For the whole design the models give -24.3 ps of setup at SS
+and +0.5 ps of hold at FF, flat timing -14.9 ps and -4.8 ps.
 
 Two properties of the tile's models bear on this, though the differences
 were not split further by cause. Each output has one clock-to-output arc,
@@ -687,7 +697,7 @@ receiver is timed from about the late path. The models' setup and hold
 checks also carry none of the 5% derate that flat timing applies to every
 cell and net inside the tile, because the SDC derates delays and not checks,
 and the derate on a clock-to-output arc applies to the arc as a whole. To
-cover an optimistic model on these figures, keep 54 ps of setup and 32 ps of
+cover an optimistic model on these figures, keep 53 ps of setup and 32 ps of
 hold margin on every path that crosses a tile's edge, or time those paths
 flat. The tile's own paths are in none of these groups, because they are
 timed in the tile's own sign-off.
@@ -695,32 +705,35 @@ timed in the tile's own sign-off.
 What stays open
 ---------------
 
-The design as a whole is not signed off. The sign-off run of top-eco-2 (the
-routed repair of commit f3058f6 on the routed database of top-route-4)
-fails its slack and electrical checks and passes every other check that
-applies. These items are open, with the figures of the runs named:
+The design as a whole is not signed off. In run make-signoff-3 (release
+1.0) the tile gives SIGNOFF PASS and the top SIGNOFF FAIL: it fails its
+routing and electrical checks, its setup at SS is open in
+``signoff/pending``, and it passes every other check that applies. These
+items are open, with the figures of that run:
 
 * Setup at SS on the weight inputs into the feeder's input-stage control
-  registers, worst -42.9 ps from ``weight_tuser[21]`` to ``u_feeder.in_final``
-  (6 endpoints, -142.2 ps in all), so the 470 ps budget of ``weight_*`` is
-  not met at SS (sign-off run of top-eco-2). The routed repair most likely timed
-  it on the global route's estimates, about 40 ps better than the extracted
-  wires, and left its cells as they were.
-* Slew over the cells' limit of 320 ps on 10 pins at SS, worst 334 ps at
-  ``u_accept.u_copy_gate.u_gate/SE`` (sign-off run of top-eco-2).
-* Flat timing of top-eco-2 misses setup by 30.0 ps at SS (the same
-  ``weight_tuser`` path) and shift-mode hold at FF by 9.4 ps
-  (``act_tdata[25]`` into ``u_loader.bank_data[25]``), where sign-off with
-  the tiles' models meets hold by 1.0 ps. Its ``core_clk`` spread of
-  92.3 ps at SS is within the plan's 100 ps, and every neighbour group is
-  met.
-* Hold is met at every corner in both modes in the sign-off run of
-  top-eco-2 (worst +1.0 ps at FF).
-* The sign-off run of top-eco-2 found no router marker and no DRC error,
-  but its DRC deck ran on 217 of the die's 1,083 windows, and the SRAMs were
-  judged from their abstract alone.
-* The tiles' models are optimistic against flat timing by up to 53.8 ps of
-  setup and 31.7 ps of hold (top-route-4, above).
+  registers, worst -24.3 ps from ``weight_tuser[21]`` to
+  ``u_feeder.in_final`` (15 endpoints, -170.7 ps in all), so the 470 ps
+  budget of ``weight_*`` is not met at SS. TT and FF meet it (+80.3 ps and
+  +136.5 ps). The path runs from the weight pins to the feeder's logic
+  about 135 um away and back over four long nets.
+* Six M3 spacing markers between signal wires and the VDD and VSS straps by
+  the weight pins (x = 3.7 to 8.0 um, y = 73 to 84 um), left by the route of
+  the routed repair.
+* Slew over the cells' limit of 320 ps on 3 pins at SS, worst 361.6 ps at
+  ``u_feeder.mid_data[122]`` (1 pin at TT).
+* Flat timing misses setup by 14.9 ps at SS (``u_feeder.arm_step[1]`` into
+  ``u_feeder.g_mask[7].row[3]``) and hold at FF by 4.8 ps in func and
+  2.3 ps in shift (``weight_tvalid`` into ``u_feeder.bad_mode``), where
+  sign-off with the tiles' models meets hold by 0.5 ps. Its ``core_clk``
+  spread of 95.0 ps at SS is within the plan's 100 ps, and every neighbour
+  group is met.
+* Hold is met at every corner in both modes in sign-off (worst +0.5 ps at
+  FF).
+* The DRC deck ran on 217 of the die's 1,083 windows and found nothing,
+  and the SRAMs were judged from their abstract alone.
+* The tiles' models are optimistic against flat timing by up to 52.9 ps of
+  setup and 31.8 ps of hold (above).
 * Flat timing has no TT corner, so the models are compared with it at SS
   and FF only.
 * The result stream limits projection and tree attention to K / 128 beats

@@ -57,3 +57,8 @@ top-eco-2,final,-42.6,-140.7,6.8,,0,
 make-signoff-2,global route,-32.7,-206.2,7.7,,,
 top-grt-9,global route,-41.0,-421.9,0.8,,,
 top-grt-10,global route,-30.0,-148.7,0.2,,,
+make-signoff-3,tile final,,,,,0,
+make-signoff-3,global route,-38.0,-273.3,-0.5,,,
+make-signoff-3,detailed route,-44.5,-149.4,0.1,,0,
+make-signoff-3,routed repair,-26.5,-181.8,5.7,,6,
+make-signoff-3,sign-off,-24.3,-170.7,0.5,,6,106997

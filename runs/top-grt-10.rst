@@ -1,5 +1,5 @@
 top-grt-10: the failing paths straightened before the global-route repair (trial to global route, kept)
-=====================================================================================================
+=======================================================================================================
 
 A trial in a build folder of its own, at 1 thread, from the placed and
 clock-tree database of make-signoff-2 (the placement and tree stages of

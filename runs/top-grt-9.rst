@@ -1,5 +1,5 @@
 top-grt-9: a later clock up to 35 ps past the mean on the weight-input capture registers (trial to global route, reverted)
-=======================================================================================================================
+==========================================================================================================================
 
 A trial in a build folder of its own, from the placed and clock-tree
 database of make-signoff-2 (flow of commit d4a6764, whose placement and
