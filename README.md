@@ -14,7 +14,7 @@ a hardened tile `svb_tile`, each with two node rows, and eight
 
 ## Status
 
-Release 1.0 is commit 768648c (branch `release-1.0`), cut from run
+Release 1.0 is commit 768648c (tag `v1.0`, branch `release-1.0`), cut from run
 make-signoff-3: `make signoff` from a clean checkout, which stopped once in
 the top's routed repair and was resumed in the same checkout on that commit
 (see the run record). **The block is not signed off.**
