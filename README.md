@@ -78,22 +78,24 @@ compact groups (port skew and clock slew pass), every port buffered by its
 pin, the south pins clear of the supply straps and a gap between stacked
 banks, every abutted link kept one net, hold met at every corner in both
 modes, the block's skew under 100 ps, DRC, LVS and static drop, and `make
-signoff` from a clean checkout through to the hand-off views.
+signoff` from a clean checkout, run to its last step (in two parts, see
+make-signoff-3).
 
 Open, also listed in `signoff/pending` and in the integration notes (What
 stays open): setup at SS on the weight inputs into the feeder's
 input-stage control registers (-24.3 ps in sign-off; six attempts are in
 the runs, and the cause is the path's length between the weight pins and
-those registers); 6 router markers and 3 slew misses that the routed
-repair's route left by the weight pins; flat timing's setup miss of 14.9 ps at SS
+those registers); 6 router markers that the routed repair's route left by the
+weight pins, and 3 slew misses; the top's stand-alone `func` SDC, 2.1 ps
+more pessimistic than the project's SDC at SS, so the hand-off lacks the
+top's SDCs and its `MANIFEST`; flat timing's setup miss of 14.9 ps at SS
 (`u_feeder.arm_step[1]` into `u_feeder.g_mask[7].row[3]`) and hold misses
 of 4.8 ps at FF (2.3 ps in shift) from `weight_tvalid` into
 `u_feeder.bad_mode`, which sign-off with the tiles' models meets; and the result-stream
 limit below K = 128 (the rate is K / 128 in projection and tree attention,
-against one beat per cycle in every mode). The tiles' timing models of
-tile-signoff-4 are up to 53.8 ps optimistic on setup and 31.7 ps on hold
-against flat timing of top-route-4 (`scripts/model_vs_flat.sh`, integration
-notes), so the top's sign-off figures across a tile edge must be read
+against one beat per cycle in every mode). The tiles' timing models are up to
+52.9 ps optimistic on setup and 31.8 ps on hold against flat timing of
+make-signoff-3 (`scripts/model_vs_flat.sh`, integration notes), so the top's sign-off figures across a tile edge must be read
 beside flat timing.
 
 `make signoff` (make-signoff-3) took 19,090 s (5 h 18 min) in its two
