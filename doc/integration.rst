@@ -103,6 +103,14 @@ free, so no pin lies beside a supply shape. The south pins all lie under
 the strip (x below 194.832), so the tiles' south edges carry no pin. The
 block's signals use M2 to M7, and M8 and M9 carry only the supply mesh.
 
+The table above is the layout of release 1.0 (make-signoff-3). The flow on
+the main branch after it gives ``act_tvalid`` and ``act_tready`` a span of
+their own just below the weight pins (y 70.968 to 72.968), since they feed
+the clock-gate enables of the feeder, the loader and the accept unit; the
+other activation pins and ``core_rst_n`` take y 1.0 to 70.468 and
+114.968 to 186.92. No routed run of that flow has finished yet, so its
+exact pin positions are not given here.
+
 Apart from the two clocks, each signal port that is used meets a single
 buffer placed beside its pin. The buffers are locked and the port nets are
 kept from repair (706 ports in run top-route-4, with 50 more tied or

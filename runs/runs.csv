@@ -62,3 +62,7 @@ make-signoff-3,global route,-38.0,-273.3,-0.5,,,
 make-signoff-3,detailed route,-44.5,-149.4,0.1,,0,
 make-signoff-3,routed repair,-26.5,-181.8,5.7,,6,
 make-signoff-3,sign-off,-24.3,-170.7,0.5,,6,106997
+top-grt-11,A global route,-23.5,-76.3,2.7,,,
+top-grt-11,B global route,-70.5,-75.2,-7.9,,,
+top-grt-11,C global route,-67.7,-115.0,1.4,,,
+top-grt-11,D global route,10.9,0.0,7.0,,,78695

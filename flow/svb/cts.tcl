@@ -1,9 +1,13 @@
 # Top clock tree
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] skew.tcl]
 read_db $build/3_place.odb
 source $platform/setRC.tcl
 set_dont_use $top_dont_use
+# Free the kit's delay cells for this stage's hold repair (see
+# strengthen_delay_cells); the later stages repair hold with BUFx2.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
 read_sdc $project_root/constraints/svb.sdc
 set_top_layers
 
@@ -676,10 +680,12 @@ set hold [worst_hold]
 for {set round 0} {$round < 4 && $hold < 0} {incr round} {
     # The input ports' hold against registers up to 60 ps after the mean
     # takes over 7,000 buffers, more than the default fifth of the cells.
+    # A delay cell on a long wire becomes a BUFx2, and the loop goes on.
     repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+    set swapped [strengthen_delay_cells 100]
     set previous $hold
     set hold [worst_hold]
-    if {$hold <= $previous} {
+    if {$swapped == 0 && $hold <= $previous} {
         break
     }
 }

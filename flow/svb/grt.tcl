@@ -6,6 +6,11 @@ open_stage 4_cts placement
 set_top_layers
 apply_scan_hold_margin
 
+# Make each delay cell of the tree stage that legalisation left on a long
+# wire a BUFx2, on placement estimates. The repair below makes up the hold
+# with BUFx2.
+strengthen_delay_cells 100
+
 # Route
 pin_access
 global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt

@@ -356,7 +356,20 @@ proc place_edge_pins {ports edge spans} {
 set weight_low [expr {$clock_y - $weight_span}]
 set weight_high [expr {$clock_y + $weight_span}]
 place_edge_pins [get_ports weight_*] west [list [list $weight_low $weight_high]]
-place_edge_pins [get_ports {core_rst_n act_*}] west [list [list 1.0 [expr {$weight_low - 1.0}]] [list [expr {$weight_high + 1.0}] [expr {$top - 1.0}]]]
+# The activation handshake feeds the clock-gate enables of the feeder, the
+# loader and the accept unit, which are clocked ahead of their registers,
+# and the feeder's control logic by the weight band: its two pins take the
+# span just below the weight pins. Left to the order of their cells, they
+# went to the die's south-west corner, 68 um from that logic.
+set handshake [get_ports {act_tvalid act_tready}]
+place_edge_pins $handshake west [list [list [expr {$weight_low - 3.0}] [expr {$weight_low - 1.0}]]]
+set act_rest {}
+foreach port [get_ports {core_rst_n act_*}] {
+    if {[get_full_name $port] ni {act_tvalid act_tready}} {
+        lappend act_rest $port
+    }
+}
+place_edge_pins $act_rest west [list [list 1.0 [expr {$weight_low - 3.5}]] [list [expr {$weight_high + 1.0}] [expr {$top - 1.0}]]]
 place_edge_pins [get_ports {apb_* res_* accept_* scan_*}] south [list [list 1.0 [expr {$strip_east - 2.0}]]]
 
 # Stitch the top's own chains by location

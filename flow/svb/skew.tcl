@@ -198,3 +198,35 @@ proc straighten_critical_paths {} {
     puts "straighten: [dict size $moved] gates moved"
     return [dict size $moved]
 }
+
+# Strengthen delay cells that drive long wires
+# The tree stage repairs hold with the kit's delay cells (HB1xp67 to
+# HB4xp67), which give more delay for their area than BUFx2, so that the
+# input band by the weight pins holds fewer cells (top-grt-11). Hold repair
+# puts its cell halfway between the driver and the load, and a delay cell
+# has the drive of the weakest buffer: on a 16 fF wire one gave about
+# 300 ps of slew and 196 ps of delay at SS. Each delay cell whose output
+# slew at SS passes the limit (in ps) becomes a BUFx2, and the hold repair
+# that follows makes up the delay. Called after each hold repair of the
+# tree stage and, on placement estimates, at the start of global route.
+proc strengthen_delay_cells {limit} {
+    set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+        if {$slew > $limit} {
+            $inst swapMaster $buffer
+            incr count
+        }
+    }
+    # The swaps leave the wire estimates stale: a later estimate from the
+    # global route stopped with EST-0104 until they were made again here.
+    if {$count > 0} {
+        estimate_parasitics -placement
+    }
+    puts "skew: $count delay cells on long wires became BUFx2"
+    return $count
+}

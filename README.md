@@ -42,7 +42,12 @@ the top's routed repair and was resumed in the same checkout on that commit
 The RTL is frozen at ba9531d (see the plan). The main branch after the
 release adds a step to the top's global route that straightens failing
 paths (run top-grt-10: -30.0 ps of setup at SS after global route against
--38.0 ps); no routed run has used it yet.
+-38.0 ps). Then the tree stage's hold repair takes the kit's delay cells,
+each one left on a long wire becoming a BUFx2, and `act_tvalid` and
+`act_tready` get a pin span of their own just below the weight pins: in
+run top-grt-11 (trial D, 1 thread) the top met setup at SS by 10.9 ps and
+hold at FF by 7.0 ps after global route, the first run to meet both there;
+no detailed route has used these changes yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
