@@ -500,6 +500,11 @@ apart against the 1.1 ps that the check allows (every other corner, mode
 and check of both levels was within it, the tile's at 0.33 ps at most).
 The stand-alone SDC is the pessimistic one there; the cause is not yet
 found. The top's SDCs of this run are therefore not part of the release.
+In run make-signoff-4 (commit d1687f8, after the release) the same step
+passed and wrote the ``MANIFEST`` of 19 views: the top's stand-alone SDCs
+agreed with the project's to 0.000 ps at SS and within the allowance at
+TT and FF (0.829 ps of setup and 2.157 ps of hold at TT, where the
+reference registers lie apart), and the tile's to 0.328 ps at most.
 
 .. list-table::
    :header-rows: 1
@@ -746,3 +751,18 @@ items are open, with the figures of that run:
   and FF only.
 * The result stream limits projection and tree attention to K / 128 beats
   per cycle below K = 128 (51.7% at K = 64).
+
+After release 1.0, run make-signoff-4 (``make signoff`` from a clean
+checkout of d1687f8, which adds the straightening step to the top's
+global route) changed these figures; its views are not a release. The
+tile again gives SIGNOFF PASS. The top gives SIGNOFF FAIL on electrical
+(21 pins over the slew limit at SS, worst 334.2 ps at the scan-enable pins
+of ``u_loader.bank_data``) and on the record of its figures, which it
+moved; its route left no router markers; setup at SS misses by 6.2 ps on
+4 endpoints inside the feeder (``u_feeder.arm_step[1]`` into
+``u_feeder.g_mask[7].row[1]``), while the weight inputs meet their 470 ps
+budget at every corner; hold is met everywhere (+6.3 ps at FF). Flat
+timing gives the same setup miss and misses hold at FF by 3.6 ps in func
+and 6.6 ps in shift from the weight inputs into ``u_feeder.bad_mode``;
+its skew across the block is 95.7 ps at SS and 74.6 ps at FF, and every
+neighbour group is met.

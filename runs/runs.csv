@@ -66,3 +66,8 @@ top-grt-11,A global route,-23.5,-76.3,2.7,,,
 top-grt-11,B global route,-70.5,-75.2,-7.9,,,
 top-grt-11,C global route,-67.7,-115.0,1.4,,,
 top-grt-11,D global route,10.9,0.0,7.0,,,78695
+make-signoff-4,tile final,,,,,0,
+make-signoff-4,global route,-30.0,-148.7,0.2,,,
+make-signoff-4,detailed route,-31.0,-61.8,-1.0,,0,
+make-signoff-4,routed repair,-6.2,-14.9,5.2,,0,
+make-signoff-4,sign-off,-6.2,-14.1,6.3,,0,106997
