@@ -71,3 +71,4 @@ make-signoff-4,global route,-30.0,-148.7,0.2,,,
 make-signoff-4,detailed route,-31.0,-61.8,-1.0,,0,
 make-signoff-4,routed repair,-6.2,-14.9,5.2,,0,
 make-signoff-4,sign-off,-6.2,-14.1,6.3,,0,106997
+top-grt-12,global route,-49.4,-255.1,1.1,,,78881

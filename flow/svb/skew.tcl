@@ -230,3 +230,36 @@ proc strengthen_delay_cells {limit} {
     puts "skew: $count delay cells on long wires became BUFx2"
     return $count
 }
+
+# Repair slew and load inside their limits
+# A net that the router or a later repair lays anew can come out slower
+# than its estimate: in make-signoff-4 a 48-load scan-enable net came to
+# 282 to 290 ps at SS on global-route estimates, 302 ps after detailed
+# route and 334 ps after the routed repair had laid its wires again, against
+# the 320 ps limit. The repair at the limit comes first. Then, with a
+# margin, the nets that load a cell kept from repair (a port's buffer) are
+# left out, since the resizer cannot put a buffer before such a load and
+# stops (RSZ-3006, make-signoff-3); it skips a net that is kept from repair.
+proc repair_design_with_margin {margin} {
+    repair_design
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+                lappend held $net
+                break
+            }
+        }
+    }
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+    puts "skew: slew and load repaired $margin% inside their limits, [llength $held] nets into kept cells left at the limits"
+    repair_design -slew_margin $margin -cap_margin $margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
