@@ -72,3 +72,4 @@ make-signoff-4,detailed route,-31.0,-61.8,-1.0,,0,
 make-signoff-4,routed repair,-6.2,-14.9,5.2,,0,
 make-signoff-4,sign-off,-6.2,-14.1,6.3,,0,106997
 top-grt-12,global route,-49.4,-255.1,1.1,,,78881
+top-cts-3,tree (tile balance),,,,,,

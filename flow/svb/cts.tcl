@@ -607,6 +607,49 @@ if {abs($lead) > 10} {
         set lead [time_trunk]
     }
 }
+
+# Balance what is left by the size of the trim stages
+# A whole stage moves the tiles by about 36 ps, so the loop above can leave
+# up to half of that: make-signoff-5 kept the tiles 11.2 ps ahead of the
+# top's registers at SS and 8.1 ps at FF after four stages, and flat timing
+# counts the port budgets from the whole block's mean. Each stage in turn
+# takes the buffer size that brings the lead nearest to zero.
+proc balance_trim_sizes {lead} {
+    set masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    for {set n $::trims} {$n >= 1 && abs($lead) > 2} {incr n -1} {
+        set stage {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match *_trim_$n [$inst getName]] && ![string match clock_gate_trim_* [$inst getName]]
+                && ![string match clock_leaf_trim_* [$inst getName]]} {
+                lappend stage $inst
+            }
+        }
+        set best [[[lindex $stage 0] getMaster] getName]
+        set best_lead $lead
+        foreach master $masters {
+            foreach inst $stage {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
+            set trial [time_trunk]
+            if {abs($trial) < abs($best_lead)} {
+                set best $master
+                set best_lead $trial
+            }
+        }
+        foreach inst $stage {
+            $inst swapMaster [[ord::get_db] findMaster $best]
+        }
+        set lead [time_trunk]
+        puts [format "cts: trim stage %d of %d buffers made %s, tiles lead by %.1f ps" $n [llength $stage] $best $lead]
+    }
+    connect_supplies
+    detailed_placement
+    return [time_trunk]
+}
+if {$trims > 0} {
+    set lead [balance_trim_sizes $lead]
+}
 puts [format "cts: tiles lead the top's registers by %.1f ps at slow and %.1f ps at fast after %d trim stages" \
     $lead [tile_lead fast] $trims]
 
