@@ -73,3 +73,5 @@ make-signoff-4,routed repair,-6.2,-14.9,5.2,,0,
 make-signoff-4,sign-off,-6.2,-14.1,6.3,,0,106997
 top-grt-12,global route,-49.4,-255.1,1.1,,,78881
 top-cts-3,tree (tile balance),,,,,,
+top-grt-13,A global route,-21.9,-115.3,-13.9,,,78745
+top-grt-13,B global route,0.8,0.0,5.3,,,78732

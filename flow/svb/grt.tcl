@@ -43,6 +43,15 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 skew_late_captures
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 8
+# Setup once more, then hold
+# The hold repair pads paths that the setup repair had just met, and the
+# setup repair leaves the buffers that it has not seen: on the database of
+# make-signoff-5 a BUFx2 that drove 20.3 fF on the weight-input path into
+# u_feeder.in_final cost 69 ps, and one more setup pass took setup at SS
+# from -39.8 to +11.5 ps in 23 s at 1 thread, and the hold pass after it
+# left +3.5 ps at SS and +8.1 ps of hold at FF (top-grt-13).
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -hold -hold_margin 8
 global_route -start_incremental
 connect_supplies
 detailed_placement -max_displacement {100 100}
