@@ -75,3 +75,5 @@ top-grt-12,global route,-49.4,-255.1,1.1,,,78881
 top-cts-3,tree (tile balance),,,,,,
 top-grt-13,A global route,-21.9,-115.3,-13.9,,,78745
 top-grt-13,B global route,0.8,0.0,5.3,,,78732
+top-cts-4,A global route,5.0,0.0,4.6,,,78715
+top-cts-4,B global route,-9.6,-49.6,1.6,,,78675

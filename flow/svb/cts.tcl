@@ -99,11 +99,21 @@ puts "cts: register trees built"
 # routing made that branch 224 ps late at FF. The median of the pins a buffer
 # joins is the point of least wire for both its nets. Three sweeps let the
 # moves settle, and legalisation then puts the buffers on free rows nearby.
+# The wire buffers that the tree builder's net repair puts on clock nets
+# move too: in make-signoff-5 one stood beside its driver in the strip and
+# drove nine leaves up to 96 um away, and the registers behind the farthest
+# arrived 73 ps after the mean of the top's registers at SS after routing.
 proc tree_buffers {} {
     set buffers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
+        set name [$inst getName]
+        if {[string match clkbuf_* $name] || [string match delaybuf_* $name]} {
             lappend buffers $inst
+        } elseif {[string match wire* $name]} {
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                lappend buffers $inst
+            }
         }
     }
     return $buffers
