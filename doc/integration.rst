@@ -504,7 +504,10 @@ In run make-signoff-4 (commit d1687f8, after the release) the same step
 passed and wrote the ``MANIFEST`` of 19 views: the top's stand-alone SDCs
 agreed with the project's to 0.000 ps at SS and within the allowance at
 TT and FF (0.829 ps of setup and 2.157 ps of hold at TT, where the
-reference registers lie apart), and the tile's to 0.328 ps at most.
+reference registers lie apart), and the tile's to 0.328 ps at most. In run
+make-signoff-5 (commit 5417e6c) it passed again with the same 19 views, the
+top's stand-alone SDCs at most 0.436 ps from the project's (setup at FF)
+and the tile's 0.328 ps.
 
 .. list-table::
    :header-rows: 1
@@ -766,3 +769,24 @@ timing gives the same setup miss and misses hold at FF by 3.6 ps in func
 and 6.6 ps in shift from the weight inputs into ``u_feeder.bad_mode``;
 its skew across the block is 95.7 ps at SS and 74.6 ps at FF, and every
 neighbour group is met.
+
+Run make-signoff-5 (``make signoff`` from a clean checkout of 5417e6c,
+which adds the tree stage's delay cells and the activation pins' own span)
+changed them again; its views are not a release either. The tile gives
+SIGNOFF PASS. The top gives SIGNOFF FAIL on slack, clocks, electrical and
+the record of its figures: setup at SS misses by 8.8 ps on 1 endpoint
+(``weight_tvalid`` into ``u_feeder.in_final``, open in
+``signoff/pending``); hold at FF misses by 1.5 ps on 2 endpoints in both
+modes (``u_collector.g_tile[6].u_fifo.word[3]`` into the scan input of
+``u_feeder.north_data[110]``); port skew is 68.2 ps at SS and 50.1 ps at
+TT against 47.2 ps; 15 pins exceed the slew limit at SS (worst 345.4 ps).
+Its route left no router markers. Flat timing meets setup (+12.6 ps at SS)
+and every neighbour group (least hold +9.3 ps at FF, ``result_n0``), and
+fails the skew across the block (140.6 ps at SS) and hold at FF on the
+weight inputs (-8.8 ps in func, -14.1 ps in shift, ``weight_tdata[18]``
+into ``u_feeder.in_data[18]``). The clock causes both: the tiles' registers
+sit 20 to 27 ps before the block's mean in flat timing, and about 190 of
+the top's registers, behind a wire buffer of the tree builder, arrive 52
+to 75 ps after the top's mean. An integrator who reads the top's views of
+make-signoff-5 should take its port registers' clock window as 68.2 ps at
+SS, not the 47.2 ps that the plan allows.

@@ -77,3 +77,8 @@ top-grt-13,A global route,-21.9,-115.3,-13.9,,,78745
 top-grt-13,B global route,0.8,0.0,5.3,,,78732
 top-cts-4,A global route,5.0,0.0,4.6,,,78715
 top-cts-4,B global route,-9.6,-49.6,1.6,,,78675
+make-signoff-5,tree,-27.1,-130.6,3.5,,,
+make-signoff-5,global route,-28.2,-28.2,-1.0,,,78724
+make-signoff-5,detailed route,-45.0,-147.6,-5.9,,0,
+make-signoff-5,routed repair,-8.4,-8.4,-1.5,,0,
+make-signoff-5,sign-off,-8.8,-8.8,-1.5,,0,106997

@@ -5,19 +5,19 @@ svb,bench_rate_k128_pct,100
 svb,bench_rate_k64_pct,51.73
 svb,bench_rate_lm_k16_pct,100
 svb,bench_weight_beat_rate_pct,100
-svb,cell_area_um2,5195.67
+svb,cell_area_um2,5085.15
 svb,core_area_um2,106997
 svb,die_area_um2,106997
 svb,excepted_endpoints,2000
 svb,exceptions,11
-svb,hold_slack_ns,0.006268
+svb,hold_slack_ns,-0.001525
 svb,max_delays_ns,0.943
 svb,period_ns,0.943
-svb,power_mw,149.767
-svb,setup_slack_ns,-0.006218
+svb,power_mw,149.241
+svb,setup_slack_ns,-0.008756
 svb,synth_cells,25114
 svb,timed_endpoints,34434
-svb,wire_length_um,442597
+svb,wire_length_um,430949
 svb_tile,bench_rate_attention_k32_pct,26.77
 svb_tile,bench_rate_bad_mode_pct,100
 svb_tile,bench_rate_k128_pct,100

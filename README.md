@@ -10,49 +10,55 @@ the depth of the accepted path and the bonus token. It is built for ASAP7 at
 a hardened tile `svb_tile`, each with two node rows, and eight
 `fakeram7_256x256` banks.
 
-![Routed top (run make-signoff-4, commit d1687f8): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/make-signoff-4.png)
+![Routed top (run make-signoff-5, commit 5417e6c): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/make-signoff-5.png)
 
 ## Status
 
-**The block is not signed off.** The latest run is make-signoff-4: `make
-signoff` as one command from a clean checkout of d1687f8 (the flow of
-release 1.0 with the straightening step of top-grt-10), on an empty build
-folder of a new machine. Release 1.0 is commit 768648c (tag `v1.0`,
-branch `release-1.0`), cut from run make-signoff-3; its figures are in that
-run's record and the integration notes.
+**The block is not signed off.** The latest run is make-signoff-5: `make
+signoff` as one command from a clean checkout of 5417e6c (the flow of
+make-signoff-4 with the tree stage's delay cells and the activation pins of
+top-grt-11), on an empty build folder. Release 1.0 is commit 768648c (tag
+`v1.0`, branch `release-1.0`), cut from run make-signoff-3; its figures are
+in that run's record and the integration notes.
 
 - `svb_tile`: SIGNOFF PASS, 27 checks passed, both modes at SS, TT and FF
-  (make-signoff-4, as in make-signoff-3 and tile-signoff-4).
-- `svb`: SIGNOFF FAIL, 26 checks passed; failed: electrical (21 pins over
-  the 320 ps slew limit at SS, worst 334.2 ps at the scan-enable pins of
-  `u_loader.bank_data`) and record (the recorded setup slack, which this
-  run moved from -42.9 to -6.2 ps; `runs/signoff.csv` is renewed from it);
-  open (in `signoff/pending`): setup at SS, -6.2 ps on 4 endpoints from
-  `u_feeder.arm_step[1]` into `u_feeder.g_mask[7].row[1]`. The weight-input
-  paths now meet setup. Routing passes with 0 router markers, hold is met
-  at every corner in both modes (+6.3 ps at FF), and DRC, LVS, clocks, IR
-  drop, equivalence, gate-level simulation and power pass.
-- Own checks on make-signoff-4: flat timing FAIL (setup -6.2 ps at SS on
-  the same path; hold -3.6 ps at FF in func and -6.6 ps in shift from the
-  weight inputs into `u_feeder.bad_mode`, which sign-off with the tiles'
-  models meets; skew across the block 95.7 ps at SS and 74.6 ps at FF;
-  every neighbour group met). The layout check, the scan shift through all
-  40 routed chains of the top (32,906 flops) and the tile's 4, the
-  four-state reset simulation and the latency check (7 cycles) pass.
-- Hand-off views: written by the last step of make-signoff-4 into
+  (make-signoff-5, as in make-signoff-3 and -4).
+- `svb`: SIGNOFF FAIL, 25 checks passed; failed: slack (hold at FF -1.5 ps
+  on 2 endpoints in both modes, `u_collector.g_tile[6].u_fifo.word[3]`
+  into the scan input of `u_feeder.north_data[110]`), clocks (port skew
+  68.2 ps at SS and 50.1 ps at TT against 47.2 ps), electrical (15 pins
+  over the 320 ps slew limit at SS, worst 345.4 ps) and record (cell area
+  and wire length moved; `runs/signoff.csv` is renewed from this run); open
+  (in `signoff/pending`): setup at SS, -8.8 ps on 1 endpoint from
+  `weight_tvalid` into `u_feeder.in_final`. Routing passes with 0 router
+  markers, and DRC, LVS, IR drop, equivalence, gate-level simulation and
+  power pass.
+- Own checks on make-signoff-5: flat timing FAIL (skew across the block
+  140.6 ps at SS against 100 ps; hold -8.8 ps at FF in func and -14.1 ps in
+  shift from `weight_tdata[18]` into `u_feeder.in_data[18]`; setup +12.6 ps
+  at SS; every neighbour group met). The layout check, the scan shift
+  through all 40 routed chains of the top (32,906 flops) and the tile's 4,
+  the four-state reset simulation and the latency check (7 cycles) pass.
+- Hand-off views: written by the last step of make-signoff-5 into
   `build/handoff` with its `MANIFEST` of 19 SHA-256 sums; every stand-alone
-  SDC is within its allowance of the project's SDC (the top's at SS 0.000 ps
-  apart). These views are of d1687f8, not a release.
+  SDC is within its allowance of the project's SDC (the top's at most
+  0.436 ps apart). These views are of 5417e6c, not a release.
 
-The RTL is frozen at ba9531d (see the plan). After the release the main
-branch added a step to the top's global route that straightens failing
-paths (run top-grt-10), which make-signoff-4 routed. Then (commit 2a53b40)
-the tree stage's hold repair takes the kit's delay cells,
-each one left on a long wire becoming a BUFx2, and `act_tvalid` and
-`act_tready` get a pin span of their own just below the weight pins: in
-run top-grt-11 (trial D, 1 thread) the top met setup at SS by 10.9 ps and
-hold at FF by 7.0 ps after global route, the first run to meet both there;
-no detailed route has used these changes yet.
+The RTL is frozen at ba9531d (see the plan). make-signoff-5 moved the
+failures from setup and slew to the clock. The tree stage left the tiles'
+registers 11.2 ps ahead of the top's at SS (whole trim stages of about
+36 ps), and a wire buffer of the tree builder stood beside its driver and
+drove nine leaves up to 96 um away, so about 190 registers arrived 52 to
+75 ps after the mean: port skew and flat skew failed, and flat hold failed
+on the weight inputs, whose budgets count from a block mean that the early
+tiles pull forward. After it the flow sizes the trim stages (top-cts-3:
+the tiles within 0.4 ps at SS), moves the wire buffers with the tree
+(top-cts-4: skew across the block 107.5 ps instead of 143.7 ps after
+global route), repairs slew 10% inside the limit at global route
+(top-grt-12: pins over 288 ps from 126 to 3), and repairs setup once more
+after the hold repair there (top-grt-13: setup at SS from -39.8 to +11.5 ps
+on make-signoff-5's database). These were run to global route at 1 thread
+only; no detailed route has used them yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -68,14 +74,14 @@ no detailed route has used these changes yet.
 | skew in a tile | 80 ps | 59.6 ps at SS | tile-signoff-4, 2e50c67 |
 | static IR drop in a tile | 0.6% | 0.149% | tile-signoff-4, 2e50c67 |
 | tile DRC, LVS, routing | clean | clean (router and trace 0 markers) | tile-signoff-4, 2e50c67 |
-| top setup / hold, routed | met | -6.2 ps at SS (4 endpoints, `u_feeder.arm_step[1]` into `u_feeder.g_mask[7].row[1]`, open) / +6.3 ps at FF, met in both modes | sign-off run of make-signoff-4, d1687f8 |
-| top slew | 320 ps | 21 pins over at SS, worst 334.2 ps at the scan-enable pins of `u_loader.bank_data` (open) | sign-off run of make-signoff-4, d1687f8 |
-| top routing, DRC, LVS, static drop | clean, 2.4% | 0 router markers; DRC clean, LVS pass (metal traced to pins), 0.54% static drop; port skew 38.7 ps against 47.2 ps and clock slew 51.6 ps (clocks pass) | sign-off run of make-signoff-4, d1687f8 |
-| power at TT, sustained workload (bench `test=workload`) | | 149.8 mW: tiles 77.0, SRAM banks 56.0 (estimate, typical view plus the 4 mW budget each), strip logic 10.2, clock tree 6.6; 1.8 mW of it leakage (`scripts/power_split.py`) | sign-off run of make-signoff-4, d1687f8 |
-| SLVT share of cells, whole block | at most 32% | 19.0% of logic and clock cells, routed | `scripts/check_top.py` on make-signoff-4, d1687f8 |
-| channels, pin offsets between tiles | 10 um, 0 | 4.32 and 6.48 um, 0 nm, all 2,160 link pin pairs one net each | `scripts/check_top.py` on make-signoff-4, d1687f8 |
-| skew across the block | 100 ps | 95.7 ps at SS, 74.6 ps at FF (flat timing with all eight routed tiles) | make-signoff-4, d1687f8 |
-| neighbour links, flat timing | met | every group met; least hold at FF 1.0 ps (`result_n0`) and 12.7 ps (`result_s0`); the design as a whole misses setup by 6.2 ps at SS and hold by 3.6 ps at FF in func and 6.6 ps in shift (weight inputs into `u_feeder.bad_mode`) | make-signoff-4, d1687f8 |
+| top setup / hold, routed | met | -8.8 ps at SS (1 endpoint, `weight_tvalid` into `u_feeder.in_final`, open) / -1.5 ps at FF (2 endpoints, `u_collector.g_tile[6].u_fifo.word[3]` into the scan input of `u_feeder.north_data[110]`, both modes); TT +113.4 / +13.7 ps | sign-off run of make-signoff-5, 5417e6c |
+| top slew | 320 ps | 15 pins over at SS, worst 345.4 ps at `_35330_/A` (open) | sign-off run of make-signoff-5, 5417e6c |
+| top routing, DRC, LVS, static drop, clocks | clean, 2.4%, port skew 47.2 ps | 0 router markers; DRC clean, LVS pass (metal traced to pins), 0.47% static drop; port skew 68.2 ps at SS and 50.1 ps at TT (fail, 39.5 ps at FF), clock slew 47.0 ps | sign-off run of make-signoff-5, 5417e6c |
+| power at TT, sustained workload (bench `test=workload`) | | 149.2 mW: tiles 77.0, SRAM banks 56.0 (estimate, typical view plus the 4 mW budget each), strip logic 9.7, clock tree 6.6; 1.8 mW of it leakage (`scripts/power_split.py`) | sign-off run of make-signoff-5, 5417e6c |
+| SLVT share of cells, whole block | at most 32% | 19.2% of logic and clock cells, routed | `scripts/check_top.py` on make-signoff-5, 5417e6c |
+| channels, pin offsets between tiles | 10 um, 0 | 4.32 and 6.48 um, 0 nm, all 2,160 link pin pairs one net each | `scripts/check_top.py` on make-signoff-5, 5417e6c |
+| skew across the block | 100 ps | 140.6 ps at SS (fail), 109.2 ps at FF (flat timing with all eight routed tiles); 95.7 and 74.6 ps in make-signoff-4 | make-signoff-5, 5417e6c |
+| neighbour links, flat timing | met | every group met; least hold at FF 9.3 ps (`result_n0`); the design as a whole meets setup at SS by 12.6 ps and misses hold at FF by 8.8 ps in func and 14.1 ps in shift (`weight_tdata[18]` into `u_feeder.in_data[18]`) | make-signoff-5, 5417e6c |
 | line and branch coverage | 90% | 100% lines, 98.9% branches | `signoff --only coverage`, bee0d15 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, bee0d15 |
 
@@ -83,37 +89,37 @@ Closed: the specification and review table, the RTL of every unit (frozen),
 the self-checking testbench with twelve runs, coverage and mutants in CI,
 the tile from synthesis to GDS with its whole sign-off run (SIGNOFF PASS)
 and a scan shift through its routed chains, and the top from synthesis to
-a routed and repaired GDS. On the top: the feeder's gated registers in
-compact groups (port skew and clock slew pass), every port buffered by its
-pin, the south pins clear of the supply straps and a gap between stacked
-banks, every abutted link kept one net, hold met at every corner in both
-modes, the block's skew under 100 ps, DRC, LVS and static drop, a route with no router markers, and `make
-signoff` from a clean checkout, run to its last step as one command
-(make-signoff-4).
+a routed and repaired GDS. On the top: every port buffered by its pin, the
+south pins clear of the supply straps and a gap between stacked banks,
+every abutted link kept one net and every neighbour group met in flat
+timing, DRC, LVS and static drop, a route with no router markers, and
+`make signoff` from a clean checkout, run to its last step as one command
+(make-signoff-4 and -5).
 
 Open, also listed in `signoff/pending` and in the integration notes (What
-stays open), with the figures of make-signoff-4: setup at SS inside the
-feeder, -6.2 ps on 4 endpoints from `u_feeder.arm_step[1]` into the
-ancestor-mask rows (the routed repair estimated +5.2 ps on global-route
-estimates); 21 slew misses at SS, worst 334.2 ps; flat timing's hold
-misses of 3.6 ps at FF in func and 6.6 ps in shift from the weight inputs
-into `u_feeder.bad_mode`, which sign-off with the tiles' models meets;
-and the result-stream limit below K = 128 (the rate is
-K / 128 in projection and tree attention, against one beat per cycle in
-every mode). The tiles' timing models are up to 52.9 ps optimistic on setup
-and 31.8 ps on hold against flat timing of make-signoff-3
-(`scripts/model_vs_flat.sh`, integration notes; not run on
-make-signoff-4), so the top's sign-off figures across a tile edge must be
-read beside flat timing.
+stays open), with the figures of make-signoff-5: setup at SS, -8.8 ps from
+`weight_tvalid` into `u_feeder.in_final` (the routed repair estimated
++7.5 ps on global-route estimates); hold at FF, -1.5 ps on 2 endpoints;
+port skew at SS and TT (68.2 and 50.1 ps against 47.2 ps) and the skew
+across the block in flat timing (140.6 ps at SS against 100 ps), both from
+the late registers behind the tree builder's wire buffer and the early
+tiles; 15 slew misses at SS, worst 345.4 ps; flat timing's hold misses of
+8.8 ps at FF in func and 14.1 ps in shift on the weight inputs; and the
+result-stream limit below K = 128 (the rate is K / 128 in projection and
+tree attention, against one beat per cycle in every mode). make-signoff-4
+met port skew (38.7 ps), hold (+6.3 ps) and the block's skew (95.7 ps)
+and missed setup by 6.2 ps. The tiles' timing models are up to 52.9 ps
+optimistic on setup and 31.8 ps on hold against flat timing of
+make-signoff-3 (`scripts/model_vs_flat.sh`, integration notes; not run on
+make-signoff-4 or -5), so the top's sign-off figures across a tile edge
+must be read beside flat timing.
 
-`make signoff` (make-signoff-4) took 18,219 s (5 h 4 min) as one command
-on this machine's 15 cores (tile at 8 threads, top at 14), with four
-one-thread trials beside it; most of it went to the two levels' detailed
-routes (57 and 81 minutes) and the top's routed repair (82 minutes). It
-ended `signoff: 8 passed, 2 failed` (top-signoff and flat-timing). The
-hand-off step passed: the top's stand-alone `func` SDC, 2.1 ps apart at SS
-in make-signoff-3, agreed to 0.000 ps here; why make-signoff-3 differed was
-not found. `signoff run --release` was not run, because the top does not
+`make signoff` (make-signoff-5) took 13,845 s (3 h 51 min) as one command
+on this machine's 15 cores (tile at 8 threads, top at 14), with one-thread
+trials beside it; most of it went to the two levels' detailed routes (54
+and 41 minutes) and the top's routed repair (48 minutes). It ended
+`signoff: 8 passed, 2 failed` (top-signoff and flat-timing). The hand-off
+step passed. `signoff run --release` was not run, because the top does not
 pass.
 
 ## Using the repository
