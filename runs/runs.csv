@@ -82,3 +82,5 @@ make-signoff-5,global route,-28.2,-28.2,-1.0,,,78724
 make-signoff-5,detailed route,-45.0,-147.6,-5.9,,0,
 make-signoff-5,routed repair,-8.4,-8.4,-1.5,,0,
 make-signoff-5,sign-off,-8.8,-8.8,-1.5,,0,106997
+top-route-5,global route,-9.6,-49.6,1.6,,,78675
+top-route-5,detailed route,-14.9,-355.7,-5.5,,0,

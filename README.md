@@ -57,8 +57,11 @@ the tiles within 0.4 ps at SS), moves the wire buffers with the tree
 global route), repairs slew 10% inside the limit at global route
 (top-grt-12: pins over 288 ps from 126 to 3), and repairs setup once more
 after the hold repair there (top-grt-13: setup at SS from -39.8 to +11.5 ps
-on make-signoff-5's database). These were run to global route at 1 thread
-only; no detailed route has used them yet.
+on make-signoff-5's database). From make-signoff-5's placement, the flow
+of d39fc18 at 14 threads (run top-route-5) met hold at SS, missed setup at
+SS by 14.9 ps after detailed route, and its estimate of the skew across
+the block was 98.2 ps at SS (make-signoff-5: 128.4 ps at the same stage);
+its routed repair and sign-off have not been run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
