@@ -463,9 +463,13 @@ puts [format "cts: %d trim stages before clock gates, gated registers now %.1f t
 # registers arrive more than half a stage before the target gets a buffer
 # between its driver and its loads, round after round. The target is the
 # 90th percentile of the registers' arrivals, because a few late gated groups
-# would otherwise set it for all. A stage whose leaf then ends later than the
-# latest register before the trims is taken out again, and that leaf is left
-# alone, because a large leaf's stage is far longer than a small one's. The
+# would otherwise set it for all. A stage whose leaf then ends more than a
+# stage after the target, or later than the latest register before the
+# trims, is taken out again, and that leaf is left alone, because a large
+# leaf's stage is far longer than a small one's. A stage delays only the
+# registers on its net, not the tree's buffers there: on make-signoff-5's
+# placement the loader's data registers got five stacked stages, three of
+# them on the nets above their leaves, and came 57 ps after the mean. The
 # SRAMs stay ahead of the trims, since their inputs need 50 ps of hold and
 # their read paths gain the time.
 proc leaf_arrivals {} {
@@ -480,12 +484,17 @@ proc leaf_arrivals {} {
     }
     return [list $leaves [lsort -real $all]]
 }
+proc is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$iterm isOutputSignal] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"
+        && ![string match ICG* [$master getName]]}]
+}
 proc add_leaf_stage {net_name} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]
     set loads {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        if {[is_register_clock $iterm]} {
             lappend loads $iterm
         }
     }
@@ -517,15 +526,103 @@ proc remove_leaf_stage {name output_name input_name} {
     odb::dbInst_destroy [$block findInst $name]
     odb::dbNet_destroy $output
 }
+
+# Move the late leaves up the tree
+# The tree builder balances by levels, and on make-signoff-5's placement
+# its branch to the bank links at the west end was 37 ps behind its sibling
+# after two levels: the links' leaves came 50 to 57 ps after the mean of the
+# registers on placement estimates and up to 65 ps after it once routed,
+# beyond the 47.2 ps that port paths allow. A leaf buffer whose registers
+# arrive more than a stage after the target is fed from the net that feeds
+# its own driver, one level higher, where that driver is a buffer of the
+# tree builder and not a clock gate. A move is kept only if the leaf then
+# arrives earlier and no more than a stage before the target, and never
+# where it would leave its old driver without a load.
+proc tree_buffer {inst} {
+    set name [$inst getName]
+    return [expr {[string match clkbuf_* $name] || [string match delaybuf_* $name]
+        || ([string match wire* $name] && [string match BUF* [[$inst getMaster] getName]])}]
+}
+proc leaf_means {} {
+    lassign [leaf_arrivals] leaves all
+    set means {}
+    dict for {name times} $leaves {
+        dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return [list $means $all]
+}
+set leaf_stage 20.0
+set raised 0
+time_trunk
+lassign [leaf_means] means all
+set leaf_target [lindex $all [expr {int(0.9 * [llength $all])}]]
+puts [format "cts: registers %.1f to %.1f ps before moving late leaves, target %.1f ps" [lindex $all 0] [lindex $all end] $leaf_target]
+for {set round 0} {$round < 3} {incr round} {
+    set moves {}
+    set remaining {}
+    dict for {name mean} $means {
+        if {$mean - $leaf_target <= $leaf_stage} {
+            continue
+        }
+        set leaf [[$block findNet $name] getFirstOutput]
+        if {$leaf eq "NULL" || ![tree_buffer [$leaf getInst]]} {
+            continue
+        }
+        set parent_net [[[$leaf getInst] findITerm A] getNet]
+        set parent [$parent_net getFirstOutput]
+        if {$parent eq "NULL" || ![tree_buffer [$parent getInst]]} {
+            continue
+        }
+        if {![dict exists $remaining [$parent_net getName]]} {
+            dict set remaining [$parent_net getName] [expr {[llength [$parent_net getITerms]] - 1}]
+        }
+        if {[dict get $remaining [$parent_net getName]] < 2} {
+            continue
+        }
+        set grandparent_net [[[$parent getInst] findITerm A] getNet]
+        set grandparent [$grandparent_net getFirstOutput]
+        if {$grandparent eq "NULL" || ![tree_buffer [$grandparent getInst]]} {
+            continue
+        }
+        set input [[$leaf getInst] findITerm A]
+        $input disconnect
+        $input connect $grandparent_net
+        dict incr remaining [$parent_net getName] -1
+        lappend moves [list $name $mean $parent_net $grandparent_net]
+    }
+    if {[llength $moves] == 0} {
+        break
+    }
+    time_trunk
+    lassign [leaf_means] means all
+    set kept 0
+    foreach move $moves {
+        lassign $move name before parent_net grandparent_net
+        set after [dict get $means $name]
+        if {$after < $before && $after > $leaf_target - $leaf_stage} {
+            incr kept
+            continue
+        }
+        set input [[[[$block findNet $name] getFirstOutput] getInst] findITerm A]
+        $input disconnect
+        $input connect $parent_net
+    }
+    incr raised $kept
+    time_trunk
+    lassign [leaf_means] means all
+    puts [format "cts: late leaf round %d moved %d leaves up and kept %d, registers %.1f to %.1f ps" \
+        $round [llength $moves] $kept [lindex $all 0] [lindex $all end]]
+}
+puts "cts: $raised late leaves moved up the tree"
+
 set leaf_trims 0
 set leaf_removed 0
-set leaf_stage 20.0
 set leaf_frozen {}
 set leaf_kept {}
 time_trunk
 lassign [leaf_arrivals] leaves all
 set leaf_target [lindex $all [expr {int(0.9 * [llength $all])}]]
-set leaf_ceiling [lindex $all end]
+set leaf_ceiling [expr {min([lindex $all end], $leaf_target + $leaf_stage)}]
 puts [format "cts: registers %.1f to %.1f ps before leaf trims, target %.1f ps" [lindex $all 0] [lindex $all end] $leaf_target]
 for {set round 0} {$round < 8} {incr round} {
     set added {}

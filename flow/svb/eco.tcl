@@ -149,12 +149,19 @@ for {set round 1} {$round <= 1} {incr round} {
         dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
+    # The repair times the nets that it changes on global-route estimates
+    # and the others on the extracted wires. Without an estimate set, it
+    # timed them by the wire-load model (EST-0027): top-eco-3's routed
+    # repair estimated +7.0 ps of setup at SS where the extraction then gave
+    # -40.2 ps.
+    estimate_parasitics -global_routing
+    read_parasitics 5_2_route
     # Slew and load are repaired at their limits. With 10% of margin the
     # repair of make-signoff-3 stopped with RSZ-3006: it tried to put a
     # buffer before an output port's buffer, which is kept from repair.
     repair_design
     repair_timing -setup -setup_margin 5 -skip_last_gasp
-    skew_late_captures
+    skew_late_captures 5
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 8
     report_stage eco-repaired-$round

@@ -20,11 +20,12 @@ report_stage grt-route
 # Repair slew and load on the routed wires, then legalise and reroute
 # Legalisation may move a cell up to 100 um, because repair puts wire
 # buffers along the route, and one that fell in the middle of a tile had no
-# free site within the default reach (DPL-0036). The margin of 10% leaves
-# room for the detailed route and the routed repair: on make-signoff-4,
-# 99% of the pins over 200 ps at global route came out at most 48 ps
-# slower after the routed repair.
-repair_design_with_margin 10
+# free site within the default reach (DPL-0036). The margin of 25% leaves
+# room for the detailed route and the routed repair: on top-eco-3 the
+# 13 pins over the limit at SS had 275 to 295 ps at global route and 343 to
+# 354 ps after routing, up to 27% more, on long nets from single-strength
+# gates to SRAM and tile pins; the margin of 10% had left them.
+repair_design_with_margin 25
 global_route -start_incremental
 connect_supplies
 detailed_placement -max_displacement {100 100}
@@ -40,7 +41,15 @@ global_route -end_incremental -congestion_report_file $reports/congestion_straig
 estimate_parasitics -global_routing
 report_stage grt-straightened
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-skew_late_captures
+# Clock the capture registers of paths with less than 30 ps later where
+# their own paths allow: after global route, detailed route and the routed
+# repair have cost such paths 20 to 45 ps (top-route-5, top-eco-3).
+global_route -start_incremental
+skew_late_captures 30
+connect_supplies
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file $reports/congestion_skew.rpt
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 # Setup once more, then hold
@@ -52,6 +61,8 @@ repair_timing -hold -hold_margin 8
 # left +3.5 ps at SS and +8.1 ps of hold at FF (top-grt-13).
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 8
+# Slew once more, for the nets that the timing repair changed
+repair_design_with_margin 25
 global_route -start_incremental
 connect_supplies
 detailed_placement -max_displacement {100 100}

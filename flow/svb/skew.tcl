@@ -21,11 +21,17 @@ proc apply_scan_hold_margin {} {
 }
 
 # Move a late capture register's clock towards the mean
-# Called after setup repair, a register that still misses setup while its
-# own outputs have time to spare is
+# Called after setup repair, a register that still misses setup by the
+# margin while its own outputs have time to spare is
 # clocked later by a buffer on its clock pin, one leaf net at a time. Its
 # clock arrival at SS stays at most 10 ps past the mean of the top's
-# registers, so that the registers on port paths keep their window. On
+# registers where it is on a path from an input or to an output, so that
+# the registers on port paths keep their window, and at most 40 ps past it
+# elsewhere, inside the spread that the block's skew allows. On
+# top-route-5 the feeder's mask rows, which capture from the arm step
+# through two 16-way selections and launch only paths with 443 ps to
+# spare, were clocked 10 to 15 ps before the mean, and missed setup at SS
+# by 14.9 ps after detailed routing; the limit of 10 ps had kept them. On
 # top-route-4 the feeder's control registers behind weight_tuser were
 # clocked about 40 ps before the mean and missed setup by up to 42 ps,
 # while paths from them had over 600 ps to spare.
@@ -43,13 +49,19 @@ proc db_inst {name} {
     }
     return $inst
 }
-proc skew_late_captures {} {
+proc on_port_path {clock_pin data_pin} {
+    set from [find_timing_paths -from [all_inputs] -to [list $data_pin] -path_delay max -scenes slow]
+    set to [find_timing_paths -from [list $clock_pin] -to [all_outputs] -path_delay max -scenes slow]
+    return [expr {[llength $from] > 0 || [llength $to] > 0}]
+}
+proc skew_late_captures {margin} {
     lassign [::clock_arrival::measure core_clk] name pins means
-    set limit [expr {[dict get $means slow] + 10e-12}]
+    set port_limit [expr {[dict get $means slow] + 10e-12}]
+    set inner_limit [expr {[dict get $means slow] + 40e-12}]
     # A later search frees the path ends of an earlier one: take the names
     # first.
     set data_pins {}
-    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -scenes slow] {
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1 -scenes slow] {
         lappend data_pins [sta::get_full_name [$end pin]]
     }
     set leaves {}
@@ -59,6 +71,11 @@ proc skew_late_captures {} {
         if {$clock_pin eq "NULL" || $clock_pin eq ""} {
             continue
         }
+        # A clock gate's enable is left alone: a later gate clocks all its
+        # registers later.
+        if {[string match ICG* [[[db_inst $inst_name] getMaster] getName]]} {
+            continue
+        }
         set after [lindex [find_timing_paths -from [list $clock_pin] -path_delay max -scenes slow] 0]
         if {$after ne "" && [$after slack] < 200e-12} {
             continue
@@ -66,6 +83,7 @@ proc skew_late_captures {} {
         set net [[[db_inst $inst_name] findITerm CLK] getNet]
         dict lappend leaves [$net getName] $inst_name
         set ::skew_data_pin($inst_name) $data_pin
+        set ::skew_limit($inst_name) [expr {[on_port_path $clock_pin $data_pin] ? $port_limit : $inner_limit}]
     }
     set count 0
     dict for {net_name insts} $leaves {
@@ -74,12 +92,14 @@ proc skew_late_captures {} {
             set clock_pins {}
             set worst 1
             set latest 0
+            set limit 1
             set x 0
             set y 0
             foreach inst_name $insts {
                 set pin [sta::find_pin $inst_name/CLK]
                 lappend clock_pins $pin
                 set latest [expr {max($latest, [clock_arrival_slow $pin])}]
+                set limit [expr {min($limit, $::skew_limit($inst_name))}]
                 set data_pin [sta::find_pin $::skew_data_pin($inst_name)]
                 if {$data_pin eq "NULL" || $data_pin eq ""} {
                     error "skew: no pin $::skew_data_pin($inst_name)"
@@ -92,7 +112,7 @@ proc skew_late_captures {} {
                 set x [expr {$x + [lindex $location 0]}]
                 set y [expr {$y + [lindex $location 1]}]
             }
-            if {$worst >= 0 || $latest + 25e-12 > $limit} {
+            if {$worst >= $margin * 1e-12 || $latest + 25e-12 > $limit} {
                 break
             }
             set n [llength $insts]
@@ -102,12 +122,27 @@ proc skew_late_captures {} {
                 incr serial
             }
             set name useful_skew_$serial
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$current getName] -load_pins $clock_pins \
-                -buffer_name $name -net_name $name \
-                -location [list [ord::dbu_to_microns [expr {$x / $n}]] [ord::dbu_to_microns [expr {$y / $n}]]]
+            # The buffer is made in the database, since insert_buffer
+            # legalises it at once and stops with a floating-point
+            # exception where no detailed placement has run in the session,
+            # as in the routed repair. The stage's next legalisation places
+            # it.
+            set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+            set output [odb::dbNet_create [ord::get_db_block] $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $current
+            [$buffer findITerm Y] connect $output
+            foreach inst_name $insts {
+                set clock_iterm [[db_inst $inst_name] findITerm CLK]
+                $clock_iterm disconnect
+                $clock_iterm connect $output
+            }
+            $buffer setLocation [expr {$x / $n}] [expr {$y / $n}]
+            $buffer setPlacementStatus PLACED
+            connect_supplies
             set_dont_touch [get_cells $name]
             incr count
-            puts [format "skew: %s before %s on %s (worst %.1f ps, clock at %.1f ps, mean + 10 at %.1f ps)" \
+            puts [format "skew: %s before %s on %s (worst %.1f ps, clock at %.1f ps, limit %.1f ps)" \
                 $name [join $insts {, }] $net_name [expr {$worst * 1e12}] [expr {$latest * 1e12}] [expr {$limit * 1e12}]]
         }
     }
