@@ -84,3 +84,7 @@ make-signoff-5,routed repair,-8.4,-8.4,-1.5,,0,
 make-signoff-5,sign-off,-8.8,-8.8,-1.5,,0,106997
 top-route-5,global route,-9.6,-49.6,1.6,,,78675
 top-route-5,detailed route,-14.9,-355.7,-5.5,,0,
+top-eco-3,routed repair,-40.2,-744.5,5.3,,0,
+top-eco-3,sign-off,-40.2,-744.5,6.6,,0,106997
+top-cts-5,A global route,3.8,0.0,3.6,,,
+top-cts-5,B global route,9.3,0.0,3.6,,,
