@@ -161,7 +161,10 @@ for {set round 1} {$round <= 1} {incr round} {
     # buffer before an output port's buffer, which is kept from repair.
     repair_design
     repair_timing -setup -setup_margin 5 -skip_last_gasp
-    skew_late_captures 5
+    # Captures with less than 15 ps are clocked later: in top-route-6 the
+    # repair estimated +8.2 ps of setup at SS where the extraction then gave
+    # -1.7 ps, on the feeder's mask rows, whose own paths had time to spare.
+    skew_late_captures 15
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 8
     report_stage eco-repaired-$round

@@ -128,7 +128,10 @@ proc skew_late_captures {margin} {
             # as in the routed repair. The stage's next legalisation places
             # it.
             set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-            set output [odb::dbNet_create [ord::get_db_block] $name]
+            # The net takes a name of its own: with the buffer's name, the
+            # written netlist declared a wire and a cell of one name, which
+            # Yosys refused and extraction left unannotated (top-route-6).
+            set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
             $output setSigType CLOCK
             [$buffer findITerm A] connect $current
             [$buffer findITerm Y] connect $output
