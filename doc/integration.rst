@@ -790,3 +790,12 @@ the top's registers, behind a wire buffer of the tree builder, arrive 52
 to 75 ps after the top's mean. An integrator who reads the top's views of
 make-signoff-5 should take its port registers' clock window as 68.2 ps at
 SS, not the 47.2 ps that the plan allows.
+
+Run top-route-6 (``make signoff`` resumed at the top's tree stage on
+make-signoff-5's placement with the flow of f3d6033; not a clean checkout)
+met port skew (38.3 ps at SS) and hold at every corner (+4.2 ps at FF),
+missed setup at SS by 1.7 ps in the feeder's mask decode and the slew limit
+on 2 pins, and wrote a netlist in which each useful-skew buffer and its net
+share a name, so the netlist checks, the top's scan shift and the hand-off
+step failed; its views are not to be used. Commit 028a638 names the nets
+apart and has not been run.

@@ -88,3 +88,8 @@ top-eco-3,routed repair,-40.2,-744.5,5.3,,0,
 top-eco-3,sign-off,-40.2,-744.5,6.6,,0,106997
 top-cts-5,A global route,3.8,0.0,3.6,,,
 top-cts-5,B global route,9.3,0.0,3.6,,,
+top-route-6,clock tree,,-188.9,2.2,,,
+top-route-6,global route,10.7,0.0,-3.0,,,
+top-route-6,detailed route,1.6,0.0,-6.1,,0,
+top-route-6,routed repair,-1.7,-2.8,4.2,,0,
+top-route-6,sign-off,-1.7,-2.8,4.2,,0,106997

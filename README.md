@@ -14,7 +14,30 @@ a hardened tile `svb_tile`, each with two node rows, and eight
 
 ## Status
 
-**The block is not signed off.** The latest run is make-signoff-5: `make
+**The block is not signed off.** The latest run is top-route-6 (flow of
+f3d6033, `make signoff` resumed at the top's tree stage on make-signoff-5's
+placement, not a clean checkout; record in `runs/top-route-6.rst`):
+
+- `svb_tile`: SIGNOFF PASS.
+- `svb`: SIGNOFF FAIL, 19 passed. Port skew passes at every corner (38.3 ps
+  at SS against 47.2 ps) and hold at every corner and mode (+4.2 ps at FF);
+  routing 0 markers, DRC and LVS pass. Setup at SS misses by 1.7 ps on 2
+  endpoints (`u_feeder.arm_step[1]` into `u_feeder.g_mask[12].row[2]`,
+  open in `signoff/pending`); 2 pins exceed the slew limit at SS (330.5 and
+  325.0 ps). The netlist checks (gate-level simulation, equivalence, rtl,
+  structure, crossings, power, IR drop, parasitics), the top's scan shift
+  and the hand-off step failed because each useful-skew buffer and its net
+  shared a name, which Yosys and Verilator refuse; commit 028a638 names
+  the nets apart and is not yet run. Flat timing of that run carries 4,898
+  SPEF name mismatches from the same cause; it gives a skew across the
+  block of 115.2 ps at SS (fail) and hold at FF of -3.5 ps.
+- Before it, top-eco-3 (the routed repair and sign-off of top-route-5)
+  showed that the routed repair timed its changes by the wire-load model
+  (estimated +7.0 ps, extracted -40.2 ps of setup at SS); f3d6033 times
+  them on global-route estimates (top-route-6: +8.2 ps estimated, -1.7 ps
+  extracted).
+
+The latest run from a clean checkout is make-signoff-5: `make
 signoff` as one command from a clean checkout of 5417e6c (the flow of
 make-signoff-4 with the tree stage's delay cells and the activation pins of
 top-grt-11), on an empty build folder. Release 1.0 is commit 768648c (tag
@@ -99,8 +122,12 @@ timing, DRC, LVS and static drop, a route with no router markers, and
 `make signoff` from a clean checkout, run to its last step as one command
 (make-signoff-4 and -5).
 
-Open, also listed in `signoff/pending` and in the integration notes (What
-stays open), with the figures of make-signoff-5: setup at SS, -8.8 ps from
+Open after top-route-6: setup at SS (-1.7 ps), 2 slew pins, the skew
+across the block in flat timing (115.2 ps at SS), the netlist checks of the
+routed top (a naming fault of the flow, mended in 028a638, not yet run),
+and a `make signoff` from a clean checkout of the current flow. Open, also
+listed in `signoff/pending` and in the integration notes (What stays open),
+with the figures of make-signoff-5: setup at SS, -8.8 ps from
 `weight_tvalid` into `u_feeder.in_final` (the routed repair estimated
 +7.5 ps on global-route estimates); hold at FF, -1.5 ps on 2 endpoints;
 port skew at SS and TT (68.2 and 50.1 ps against 47.2 ps) and the skew
