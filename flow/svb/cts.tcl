@@ -346,7 +346,19 @@ set insertion(slow) [tile_insertion $env(TILE_LIB_SLOW)]
 set insertion(fast) [tile_insertion $env(TILE_LIB_FAST)]
 puts [format "cts: tile insertion delay %.1f ps at slow and %.1f ps at fast" $insertion(slow) $insertion(fast)]
 
-# Measure how far the tiles' registers arrive before the top's at one corner
+# The tiles' registers are aimed 10 ps after the top's mean at the slow corner
+# Flat timing of top-route-6 put the skew across the block at 115.2 ps at
+# SS: the earliest tile's first registers (41 ps before that tile's mean,
+# which sat 14.5 ps before the block's) against the top's latest leaf (60 ps
+# after the top's mean). The top's registers run from about 24 ps before
+# their mean to 40 ps after it, where the useful skew stops, and a tile's
+# from 41 ps before its mean to 19 ps after it, so tiles 10 ps late leave
+# both ends of the block nearer the middle. The same run's flat hold at FF
+# failed by 3.5 ps on a weight input timed from a tile register that sat
+# 42 ps before the top's capture register.
+set tile_later 10.0
+
+# Measure how far the tiles' registers arrive before their aim at one corner
 # A tile's registers arrive at its clock pin plus the insertion delay of
 # its view. The top's registers count by their mean, as the port budgets do.
 proc tile_lead {corner} {
@@ -357,7 +369,7 @@ proc tile_lead {corner} {
         set pin [sta::find_pin "[[$iterm getInst] getName]/core_clk"]
         set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
         set tile [expr {[dict get $arrival core_clk $corner] * 1e12 + $::insertion($corner)}]
-        set lead [expr {$lead + ($registers - $tile) / [llength $::tile_pins]}]
+        set lead [expr {$lead + ($registers + $::tile_later - $tile) / [llength $::tile_pins]}]
     }
     return $lead
 }
@@ -536,8 +548,10 @@ proc remove_leaf_stage {name output_name input_name} {
 # arrive more than a stage after the target is fed from the net that feeds
 # its own driver, one level higher, where that driver is a buffer of the
 # tree builder and not a clock gate. A move is kept only if the leaf then
-# arrives earlier and no more than a stage before the target, and never
-# where it would leave its old driver without a load.
+# arrives earlier and no more than a stage before the target; a tree buffer
+# that it leaves without a load is taken out. In top-route-6 a leaf of the
+# collector stayed behind such a single-load buffer, which the move had
+# been barred from emptying, and came 60 ps after the mean once routed.
 proc tree_buffer {inst} {
     set name [$inst getName]
     return [expr {[string match clkbuf_* $name] || [string match delaybuf_* $name]
@@ -553,6 +567,7 @@ proc leaf_means {} {
 }
 set leaf_stage 20.0
 set raised 0
+set bypassed 0
 time_trunk
 lassign [leaf_means] means all
 set leaf_target [lindex $all [expr {int(0.9 * [llength $all])}]]
@@ -576,7 +591,7 @@ for {set round 0} {$round < 3} {incr round} {
         if {![dict exists $remaining [$parent_net getName]]} {
             dict set remaining [$parent_net getName] [expr {[llength [$parent_net getITerms]] - 1}]
         }
-        if {[dict get $remaining [$parent_net getName]] < 2} {
+        if {[dict get $remaining [$parent_net getName]] < 1} {
             continue
         }
         set grandparent_net [[[$parent getInst] findITerm A] getNet]
@@ -588,7 +603,7 @@ for {set round 0} {$round < 3} {incr round} {
         $input disconnect
         $input connect $grandparent_net
         dict incr remaining [$parent_net getName] -1
-        lappend moves [list $name $mean $parent_net $grandparent_net]
+        lappend moves [list $name $mean $parent_net $grandparent_net [$parent_net getName]]
     }
     if {[llength $moves] == 0} {
         break
@@ -608,12 +623,23 @@ for {set round 0} {$round < 3} {incr round} {
         $input connect $parent_net
     }
     incr raised $kept
+    # A tree buffer left without a load is taken out
+    set emptied {}
+    foreach move $moves {
+        set parent_net [lindex $move 2]
+        if {[lindex $move 4] ni $emptied && [llength [$parent_net getITerms]] == 1} {
+            lappend emptied [lindex $move 4]
+            odb::dbInst_destroy [[$parent_net getFirstOutput] getInst]
+            odb::dbNet_destroy $parent_net
+            incr bypassed
+        }
+    }
     time_trunk
     lassign [leaf_means] means all
     puts [format "cts: late leaf round %d moved %d leaves up and kept %d, registers %.1f to %.1f ps" \
         $round [llength $moves] $kept [lindex $all 0] [lindex $all end]]
 }
-puts "cts: $raised late leaves moved up the tree"
+puts "cts: $raised late leaves moved up the tree, $bypassed tree buffers left without a load taken out"
 
 set leaf_trims 0
 set leaf_removed 0
@@ -694,7 +720,7 @@ puts [format "cts: %d leaf trim stages, registers now %.1f to %.1f ps" [expr {$l
 # in whole stages, one at a time once the stages come out shorter than the
 # first.
 set lead [time_trunk]
-puts [format "cts: tiles lead the top's registers by %.1f ps" $lead]
+puts [format "cts: tiles lead their aim, %.0f ps after the top's registers, by %.1f ps" $tile_later $lead]
 if {abs($lead) > 10} {
     set side [expr {$lead > 0 ? "tiles" : "strip"}]
     add_trim $side
@@ -757,7 +783,59 @@ proc balance_trim_sizes {lead} {
 if {$trims > 0} {
     set lead [balance_trim_sizes $lead]
 }
-puts [format "cts: tiles lead the top's registers by %.1f ps at slow and %.1f ps at fast after %d trim stages" \
+
+# Balance each tile on its own by the size of its last trim stage
+# The tiles' branches differ: in top-eco-3 the tiles' clock pins spread
+# 22.5 ps at SS after routing, and flat timing put the tiles' means 701.0
+# to 724.1 ps, so the earliest tile's first registers set the low end of
+# the skew across the block. Each tile's last trim stage takes the size
+# that brings that tile's registers nearest to their aim.
+proc tile_leads {corner} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set registers [expr {[dict get $means $corner] * 1e12}]
+    set leads {}
+    foreach iterm $::tile_pins {
+        set inst_name [[$iterm getInst] getName]
+        set pin [sta::find_pin "$inst_name/core_clk"]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        dict set leads $inst_name [expr {$registers + $::tile_later - [dict get $arrival core_clk $corner] * 1e12 - $::insertion($corner)}]
+    }
+    return $leads
+}
+if {$trims > 0} {
+    set masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    time_trunk
+    set before [dict values [tile_leads slow]]
+    foreach iterm $tile_pins {
+        set tile [[$iterm getInst] getName]
+        set trim [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match *_trim_* [$trim getName]]} {
+            continue
+        }
+        set best [[$trim getMaster] getName]
+        set best_lead [dict get [tile_leads slow] $tile]
+        foreach master $masters {
+            $trim swapMaster [$db findMaster $master]
+            time_trunk
+            set trial [dict get [tile_leads slow] $tile]
+            if {abs($trial) < abs($best_lead)} {
+                set best $master
+                set best_lead $trial
+            }
+        }
+        $trim swapMaster [$db findMaster $best]
+        puts [format "cts: %s's last trim stage made %s, the tile leads by %.1f ps" $tile $best $best_lead]
+    }
+    connect_supplies
+    detailed_placement
+    set lead [time_trunk]
+    set after [dict values [tile_leads slow]]
+    puts [format "cts: tiles' leads %.1f to %.1f ps before and %.1f to %.1f ps after balancing each tile" \
+        [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+        [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+}
+puts [format "cts: tiles lead their aim by %.1f ps at slow and %.1f ps at fast after %d trim stages" \
     $lead [tile_lead fast] $trims]
 
 # Lock the tree where it was balanced

@@ -82,6 +82,104 @@ proc route_again {nets report} {
     }
     puts "eco: routed with $markers router markers"
 }
+# Each cell's master and place, before a repair
+proc record_cells {} {
+    set routed {}
+    foreach inst [$::block getInsts] {
+        dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $routed
+}
+
+# Legalise the new and resized cells around the recorded ones and route the
+# nets of every cell whose master or place changed
+proc legalise_and_route {routed report} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed $name]
+            && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    connect_supplies
+    detailed_placement -max_displacement {100 100}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set changed {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    route_again [dict values $changed] $report
+}
+
+# Pins over their slew limit on the present wires, with their limits in ps
+# The report is read back line by line; a line that names a violation but
+# does not parse stops the stage.
+proc slew_violators {file} {
+    report_check_types -max_slew -violators > $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set violators {}
+    foreach line $lines {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+            error "eco: cannot read the slew report line '$line'"
+        }
+        dict set violators $pin [expr {$limit * 1e3}]
+    }
+    return $violators
+}
+
+# The larger cells of a driver's function and threshold voltage, smallest first
+proc larger_masters {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour]} {
+        return {}
+    }
+    set cells [get_lib_cells -quiet */$name]
+    if {[llength $cells] == 0} {
+        return {}
+    }
+    set sizes {}
+    foreach equiv [sta::equiv_cells [lindex $cells 0]] {
+        set other_name [get_name $equiv]
+        if {![string match *_ASAP7_75t_$flavour $other_name]} {
+            continue
+        }
+        set kept 1
+        foreach pattern $::top_dont_use {
+            if {[string match $pattern $other_name]} {
+                set kept 0
+            }
+        }
+        set other [[ord::get_db] findMaster $other_name]
+        if {!$kept || $other eq "NULL"} {
+            continue
+        }
+        set other_area [expr {[$other getWidth] * [$other getHeight]}]
+        if {$other_area > $area && [lsearch -exact -index 0 $sizes $other_name] < 0} {
+            lappend sizes [list $other_name $other_area]
+        }
+    }
+    return [lmap pair [lsort -integer -index 1 $sizes] {lindex $pair 0}]
+}
+
 report_stage eco-start
 
 # Narrow the clock nets routed at double width
@@ -144,10 +242,7 @@ for {set round 1} {$round <= 1} {incr round} {
         puts "eco: round $round not needed"
         break
     }
-    set routed {}
-    foreach inst [$block getInsts] {
-        dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+    set routed [record_cells]
     global_route -start_incremental
     # The repair times the nets that it changes on global-route estimates
     # and the others on the extracted wires. Without an estimate set, it
@@ -168,41 +263,25 @@ for {set round 1} {$round <= 1} {incr round} {
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 8
     report_stage eco-repaired-$round
-
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed $name]
-            && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    connect_supplies
-    detailed_placement -max_displacement {100 100}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set changed [$net getName] $net
-            }
-        }
-    }
-    route_again [dict values $changed] 5_3_eco_$round
+    legalise_and_route $routed 5_3_eco_$round
     write_db $build/5_3_eco.odb
     extract_stage 5_3_eco
     report_stage eco-$round
 }
-check_antennas -report_file $reports/5_3_eco_antennas.rpt
-
-# Report on the extracted wires
+# Resize the drivers that the extracted wires still put over their slew limit
+# In top-route-6 the routed repair left two inverters of the smallest size
+# over the 320 ps limit at SS (330.5 and 325.0 ps), on nets whose repair
+# had been timed on global-route estimates. Each such driver takes the
+# smallest larger cell of its function that brings it 10% inside its limit
+# on the extracted wires; the nets of the resized cells are then routed
+# again and extracted.
+proc pin_slew {pin} {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {![string is double -strict $slew]} {
+        error "eco: no slew for $pin"
+    }
+    return $slew
+}
 if {![file exists $build/5_3_eco.odb]} {
     write_db $build/5_3_eco.odb
     if {[llength $widened] > 0} {
@@ -211,6 +290,43 @@ if {![file exists $build/5_3_eco.odb]} {
         file copy -force $build/5_2_route.spef $build/5_3_eco.spef
     }
 }
+set violators [slew_violators $reports/5_3_eco_slew.rpt]
+puts "eco: [dict size $violators] pins over their slew limit on the extracted wires"
+if {[dict size $violators] > 0} {
+    set routed [record_cells]
+    dict for {pin limit} $violators {
+        set slash [string last / $pin]
+        set inst NULL
+        if {$slash > 0} {
+            set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+        }
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            puts "eco: $pin is not on a cell that may be resized"
+            continue
+        }
+        set from [[$inst getMaster] getName]
+        set slew [pin_slew $pin]
+        foreach candidate [larger_masters $inst] {
+            if {$slew <= 0.9 * $limit} {
+                break
+            }
+            replace_cell [$inst getName] $candidate
+            set slew [pin_slew $pin]
+        }
+        puts [format "eco: %s made %s from %s, slew %.1f ps against its limit of %.1f ps" \
+            $pin [[$inst getMaster] getName] $from $slew $limit]
+    }
+    report_stage eco-resized
+    legalise_and_route $routed 5_3_eco_slew
+    write_db $build/5_3_eco.odb
+    extract_stage 5_3_eco
+    report_stage eco-slew
+    set left [slew_violators $reports/5_3_eco_slew_after.rpt]
+    puts "eco: [dict size $left] pins over their slew limit after resizing"
+}
+check_antennas -report_file $reports/5_3_eco_antennas.rpt
+
+# Report on the extracted wires
 report_stage eco
 report_clock_arrivals eco
 report_checks -path_delay max -group_path_count 5 -scenes slow -fields {fanout cap slew} -digits 1 > $reports/eco_setup.rpt
