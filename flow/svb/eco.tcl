@@ -123,7 +123,8 @@ proc legalise_and_route {routed report} {
     route_again [dict values $changed] $report
 }
 
-# Pins over their slew limit on the present wires, with their limits in ps
+# Pins over their slew limit on the present wires, each with its limit and
+# slew in the report's unit
 # The report is read back line by line; a line that names a violation but
 # does not parse stops the stage.
 proc slew_violators {file} {
@@ -139,42 +140,40 @@ proc slew_violators {file} {
         if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
             error "eco: cannot read the slew report line '$line'"
         }
-        dict set violators $pin [expr {$limit * 1e3}]
+        dict set violators $pin [list $limit $slew]
     }
     return $violators
 }
 
-# The larger cells of a driver's function and threshold voltage, smallest first
+# The larger cells of a driver's family and threshold voltage, smallest first
+# The kit names a cell by its function, its drive and its threshold voltage
+# (INVx1_ASAP7_75t_L), so a family is the masters that share the name but
+# for the drive.
 proc larger_masters {inst} {
     set master [$inst getMaster]
     set name [$master getName]
     set area [expr {[$master getWidth] * [$master getHeight]}]
-    if {![regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour]} {
-        return {}
-    }
-    set cells [get_lib_cells -quiet */$name]
-    if {[llength $cells] == 0} {
+    if {![regexp {^(.+?)x(p?[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $name -> function drive flavour]} {
         return {}
     }
     set sizes {}
-    foreach equiv [sta::equiv_cells [lindex $cells 0]] {
-        set other_name [get_name $equiv]
-        if {![string match *_ASAP7_75t_$flavour $other_name]} {
-            continue
-        }
-        set kept 1
-        foreach pattern $::top_dont_use {
-            if {[string match $pattern $other_name]} {
-                set kept 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set other_name [$other getName]
+            if {![regexp {^(.+?)x(p?[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $other_name -> other_function other_drive other_flavour]
+                || $other_function ne $function || $other_flavour ne $flavour} {
+                continue
             }
-        }
-        set other [[ord::get_db] findMaster $other_name]
-        if {!$kept || $other eq "NULL"} {
-            continue
-        }
-        set other_area [expr {[$other getWidth] * [$other getHeight]}]
-        if {$other_area > $area && [lsearch -exact -index 0 $sizes $other_name] < 0} {
-            lappend sizes [list $other_name $other_area]
+            set kept 1
+            foreach pattern $::top_dont_use {
+                if {[string match $pattern $other_name]} {
+                    set kept 0
+                }
+            }
+            set other_area [expr {[$other getWidth] * [$other getHeight]}]
+            if {$kept && $other_area > $area && [lsearch -exact -index 0 $sizes $other_name] < 0} {
+                lappend sizes [list $other_name $other_area]
+            }
         }
     }
     return [lmap pair [lsort -integer -index 1 $sizes] {lindex $pair 0}]
@@ -294,7 +293,8 @@ set violators [slew_violators $reports/5_3_eco_slew.rpt]
 puts "eco: [dict size $violators] pins over their slew limit on the extracted wires"
 if {[dict size $violators] > 0} {
     set routed [record_cells]
-    dict for {pin limit} $violators {
+    global_route -start_incremental
+    dict for {pin figures} $violators {
         set slash [string last / $pin]
         set inst NULL
         if {$slash > 0} {
@@ -306,6 +306,8 @@ if {[dict size $violators] > 0} {
         }
         set from [[$inst getMaster] getName]
         set slew [pin_slew $pin]
+        lassign $figures reported_limit reported_slew
+        set limit [expr {$reported_limit * $slew / $reported_slew}]
         foreach candidate [larger_masters $inst] {
             if {$slew <= 0.9 * $limit} {
                 break
