@@ -229,7 +229,9 @@ apply_scan_hold_margin
 # which stay locked, and routes only the nets whose pins changed or moved.
 # Hold takes 8 ps of margin: on top-route-4, 106 endpoints had less than
 # 8 ps at FF and 1,880 less than 15 ps, and the 1,984 buffers of a 15 ps
-# margin did not route in 7 passes. There is one round. The repair times
+# margin did not route in 7 passes. The first round is the only one that
+# inserts buffers for setup and moves clocks; a second round below works on
+# the extracted wires by sizing, with hold buffers. The repair times
 # the nets that it changes on global-route estimates, not on extracted
 # wires (the resizer's post-route parasitics, OpenROAD issue "RSZ/DRT: call
 # incremental DRT when updating parasitics from detailed routing"), and on
@@ -267,13 +269,22 @@ for {set round 1} {$round <= 1} {incr round} {
     extract_stage 5_3_eco
     report_stage eco-$round
 }
-# Resize the drivers that the extracted wires still put over their slew limit
-# In top-route-6 the routed repair left two inverters of the smallest size
-# over the 320 ps limit at SS (330.5 and 325.0 ps), on nets whose repair
-# had been timed on global-route estimates. Each such driver takes the
-# smallest larger cell of its function that brings it 10% inside its limit
-# on the extracted wires; the nets of the resized cells are then routed
-# again and extracted.
+# Touch up on the extracted wires, and resize drivers over their slew limit
+# The first round times the nets that it changes on global-route estimates,
+# which run optimistic once those nets are routed: in top-route-7 it
+# estimated +2.1 ps of setup at SS and +8.1 ps of hold at FF, and the
+# extraction gave -3.5 ps (a weight input into u_feeder.in_first) and
+# -1.4 ps (a loader register into an SRAM's write data, behind the hold
+# buffers that the round had put in). The second round repairs setup by
+# sizing alone, so that the routed nets keep their shape, and hold with
+# its margin, on the extracted wires. In top-route-6 the first round also
+# left two inverters of the smallest size over the 320 ps limit at SS
+# (330.5 and 325.0 ps), and one in top-route-7: each driver that the
+# extraction puts over its limit takes the smallest larger cell of its
+# function that brings it 10% inside its limit on the extracted wires.
+# Both go into one route of the changed nets: in top-route-7 the route of
+# the one resized driver's two nets began with 10,344 markers in its first
+# pass and took 44 minutes.
 proc pin_slew {pin} {
     set slew [get_property [get_pins $pin] slew_max]
     if {![string is double -strict $slew]} {
@@ -289,11 +300,21 @@ if {![file exists $build/5_3_eco.odb]} {
         file copy -force $build/5_2_route.spef $build/5_3_eco.spef
     }
 }
+set retime [expr {[worst_slack max] < $guard || [worst_slack min] < $guard}]
 set violators [slew_violators $reports/5_3_eco_slew.rpt]
 puts "eco: [dict size $violators] pins over their slew limit on the extracted wires"
-if {[dict size $violators] > 0} {
+if {$retime || [dict size $violators] > 0} {
     set routed [record_cells]
     global_route -start_incremental
+    if {$retime} {
+        estimate_parasitics -global_routing
+        read_parasitics 5_3_eco
+        repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
+        repair_timing -hold -hold_margin 8
+        report_stage eco-repaired-2
+        set violators [slew_violators $reports/5_3_eco_slew.rpt]
+        puts "eco: [dict size $violators] pins over their slew limit after the second round"
+    }
     dict for {pin figures} $violators {
         set slash [string last / $pin]
         set inst NULL
@@ -319,12 +340,12 @@ if {[dict size $violators] > 0} {
             $pin [[$inst getMaster] getName] $from $slew $limit]
     }
     report_stage eco-resized
-    legalise_and_route $routed 5_3_eco_slew
+    legalise_and_route $routed 5_3_eco_2
     write_db $build/5_3_eco.odb
     extract_stage 5_3_eco
-    report_stage eco-slew
+    report_stage eco-2
     set left [slew_violators $reports/5_3_eco_slew_after.rpt]
-    puts "eco: [dict size $left] pins over their slew limit after resizing"
+    puts "eco: [dict size $left] pins over their slew limit after the second round"
 }
 check_antennas -report_file $reports/5_3_eco_antennas.rpt
 
