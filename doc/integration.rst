@@ -799,3 +799,18 @@ on 2 pins, and wrote a netlist in which each useful-skew buffer and its net
 share a name, so the netlist checks, the top's scan shift and the hand-off
 step failed; its views are not to be used. Commit 028a638 names the nets
 apart and has not been run.
+
+Run top-route-7 (``make signoff`` resumed at the top's tree stage on
+make-signoff-5's placement with the flow of d9a4fe8; not a clean checkout)
+left the top failing on two endpoints only: setup at SS by 3.3 ps from
+``weight_tuser[20]`` into ``u_feeder.in_first``, so the 470 ps budget of
+``weight_*`` is 3.3 ps short at SS (TT and FF meet it), and hold at FF by
+1.2 ps from ``u_loader.bank_data[138]`` into an SRAM's write data, inside
+the top. Port skew is 32.9 ps at SS against the 47.2 ps that the plan
+allows, so an integrator may take the port registers' window as the plan
+gives it; the tiles are aimed 10 ps after the top's registers, and flat
+timing puts their means -0.6 to +16.0 ps from the block's mean at SS. Flat
+timing meets the skew across the block (81.0 ps at SS, 80.0 ps at FF),
+every neighbour group, and hold on the weight inputs, and fails on the same
+two endpoints. Its views come from a database that misses sign-off, so
+they are not a release.

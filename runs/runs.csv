@@ -93,3 +93,8 @@ top-route-6,global route,10.7,0.0,-3.0,,,
 top-route-6,detailed route,1.6,0.0,-6.1,,0,
 top-route-6,routed repair,-1.7,-2.8,4.2,,0,
 top-route-6,sign-off,-1.7,-2.8,4.2,,0,106997
+top-route-7,clock tree,-51.1,-233.9,2.2,,,
+top-route-7,global route,1.7,0.0,4.3,,,
+top-route-7,detailed route,-23.6,-35.8,-7.1,,0,
+top-route-7,routed repair,-3.6,-3.6,-1.2,,0,
+top-route-7,sign-off,-3.3,-3.3,-1.2,,0,106997

@@ -14,28 +14,34 @@ a hardened tile `svb_tile`, each with two node rows, and eight
 
 ## Status
 
-**The block is not signed off.** The latest run is top-route-6 (flow of
-f3d6033, `make signoff` resumed at the top's tree stage on make-signoff-5's
-placement, not a clean checkout; record in `runs/top-route-6.rst`):
+**The block is not signed off.** The latest run is top-route-7 (flow of
+d9a4fe8, `make signoff` resumed at the top's tree stage on make-signoff-5's
+placement, not a clean checkout; record in `runs/top-route-7.rst`, which
+also tells how its last steps were run after an interruption):
 
-- `svb_tile`: SIGNOFF PASS.
-- `svb`: SIGNOFF FAIL, 19 passed. Port skew passes at every corner (38.3 ps
-  at SS against 47.2 ps) and hold at every corner and mode (+4.2 ps at FF);
-  routing 0 markers, DRC and LVS pass. Setup at SS misses by 1.7 ps on 2
-  endpoints (`u_feeder.arm_step[1]` into `u_feeder.g_mask[12].row[2]`,
-  open in `signoff/pending`); 2 pins exceed the slew limit at SS (330.5 and
-  325.0 ps). The netlist checks (gate-level simulation, equivalence, rtl,
-  structure, crossings, power, IR drop, parasitics), the top's scan shift
-  and the hand-off step failed because each useful-skew buffer and its net
-  shared a name, which Yosys and Verilator refuse; commit 028a638 names
-  the nets apart and is not yet run. Flat timing of that run carries 4,898
-  SPEF name mismatches from the same cause; it gives a skew across the
-  block of 115.2 ps at SS (fail) and hold at FF of -3.5 ps.
-- Before it, top-eco-3 (the routed repair and sign-off of top-route-5)
-  showed that the routed repair timed its changes by the wire-load model
-  (estimated +7.0 ps, extracted -40.2 ps of setup at SS); f3d6033 times
-  them on global-route estimates (top-route-6: +8.2 ps estimated, -1.7 ps
-  extracted).
+- `svb_tile`: SIGNOFF PASS, 28 passed.
+- `svb`: SIGNOFF FAIL, 29 passed; failed: slack only. Setup at SS misses by
+  3.3 ps on 1 endpoint (`weight_tuser[20]` into `u_feeder.in_first`, open in
+  `signoff/pending`); hold at FF misses by 1.2 ps on 1 endpoint in both
+  modes (`u_loader.bank_data[138]` into an SRAM's write data). Port skew
+  (32.9 ps at SS against 47.2 ps), clock slew (53.6 ps), slew (0 pins over,
+  worst 312 ps), routing (0 markers), DRC, LVS, IR drop, power, gate-level
+  simulation, equivalence and the other netlist checks pass.
+- Flat timing: the skew across the block is 81.0 ps at SS and 80.0 ps at FF
+  against 100 ps (top-route-6: 115.2 ps), every tile's skew and offset and
+  every neighbour group are met; it fails on the same two endpoints (setup
+  at SS -2.1 ps, hold at FF -1.2 ps in func and shift).
+- Own checks on the same database: the layout check, the tile's checks,
+  the scan shift through all 40 routed chains of the top (32,906 flops)
+  and the tile's 4, the four-state reset simulation and the latency check
+  (7 cycles) pass, and the hand-off step wrote its views with a `MANIFEST`
+  of 19 SHA-256 sums (not a release: the top misses sign-off).
+- Both misses come from the routed repair, which times the nets that it
+  changes on global-route estimates (5.6 ps optimistic on setup and 9.5 ps
+  on hold in this run). Commit 7840309 adds a second round on the
+  extracted wires (setup by sizing alone, hold with its margin); tried on
+  this run's database without its route, it estimated +1.8 ps of setup at
+  SS and +8.0 ps of hold at FF. It has not been run with its route.
 
 The latest run from a clean checkout is make-signoff-5: `make
 signoff` as one command from a clean checkout of 5417e6c (the flow of
@@ -65,7 +71,8 @@ in that run's record and the integration notes.
 - Hand-off views: written by the last step of make-signoff-5 into
   `build/handoff` with its `MANIFEST` of 19 SHA-256 sums; every stand-alone
   SDC is within its allowance of the project's SDC (the top's at most
-  0.436 ps apart). These views are of 5417e6c, not a release.
+  0.436 ps apart). These views are of 5417e6c, not a release; top-route-7
+  wrote its own since.
 
 The RTL is frozen at ba9531d (see the plan). make-signoff-5 moved the
 failures from setup and slew to the clock. The tree stage left the tiles'
@@ -100,14 +107,14 @@ its routed repair and sign-off have not been run.
 | skew in a tile | 80 ps | 59.6 ps at SS | tile-signoff-4, 2e50c67 |
 | static IR drop in a tile | 0.6% | 0.149% | tile-signoff-4, 2e50c67 |
 | tile DRC, LVS, routing | clean | clean (router and trace 0 markers) | tile-signoff-4, 2e50c67 |
-| top setup / hold, routed | met | -8.8 ps at SS (1 endpoint, `weight_tvalid` into `u_feeder.in_final`, open) / -1.5 ps at FF (2 endpoints, `u_collector.g_tile[6].u_fifo.word[3]` into the scan input of `u_feeder.north_data[110]`, both modes); TT +113.4 / +13.7 ps | sign-off run of make-signoff-5, 5417e6c |
-| top slew | 320 ps | 15 pins over at SS, worst 345.4 ps at `_35330_/A` (open) | sign-off run of make-signoff-5, 5417e6c |
-| top routing, DRC, LVS, static drop, clocks | clean, 2.4%, port skew 47.2 ps | 0 router markers; DRC clean, LVS pass (metal traced to pins), 0.47% static drop; port skew 68.2 ps at SS and 50.1 ps at TT (fail, 39.5 ps at FF), clock slew 47.0 ps | sign-off run of make-signoff-5, 5417e6c |
-| power at TT, sustained workload (bench `test=workload`) | | 149.2 mW: tiles 77.0, SRAM banks 56.0 (estimate, typical view plus the 4 mW budget each), strip logic 9.7, clock tree 6.6; 1.8 mW of it leakage (`scripts/power_split.py`) | sign-off run of make-signoff-5, 5417e6c |
-| SLVT share of cells, whole block | at most 32% | 19.2% of logic and clock cells, routed | `scripts/check_top.py` on make-signoff-5, 5417e6c |
-| channels, pin offsets between tiles | 10 um, 0 | 4.32 and 6.48 um, 0 nm, all 2,160 link pin pairs one net each | `scripts/check_top.py` on make-signoff-5, 5417e6c |
-| skew across the block | 100 ps | 140.6 ps at SS (fail), 109.2 ps at FF (flat timing with all eight routed tiles); 95.7 and 74.6 ps in make-signoff-4 | make-signoff-5, 5417e6c |
-| neighbour links, flat timing | met | every group met; least hold at FF 9.3 ps (`result_n0`); the design as a whole meets setup at SS by 12.6 ps and misses hold at FF by 8.8 ps in func and 14.1 ps in shift (`weight_tdata[18]` into `u_feeder.in_data[18]`) | make-signoff-5, 5417e6c |
+| top setup / hold, routed | met | -3.3 ps at SS (1 endpoint, `weight_tuser[20]` into `u_feeder.in_first`, open) / -1.2 ps at FF (1 endpoint, `u_loader.bank_data[138]` into an SRAM's write data, both modes, open); TT +115.1 / +13.4 ps | sign-off run of top-route-7, d9a4fe8 |
+| top slew | 320 ps | 0 pins over at any corner, worst 312 ps at SS | sign-off run of top-route-7, d9a4fe8 |
+| top routing, DRC, LVS, static drop, clocks | clean, 2.4%, port skew 47.2 ps | 0 router markers; DRC clean, LVS pass (metal traced to pins), 0.47% static drop; port skew 32.9 ps at SS, 32.5 ps at TT, 32.0 ps at FF, clock slew 53.6 ps | sign-off run of top-route-7, d9a4fe8 |
+| power at TT, sustained workload (bench `test=workload`) | | 149.3 mW: tiles 77.0, SRAM banks 56.0 (estimate, typical view plus the 4 mW budget each), strip logic 9.9, clock tree 6.5; 1.8 mW of it leakage (`scripts/power_split.py`) | sign-off run of top-route-7, d9a4fe8 |
+| SLVT share of cells, whole block | at most 32% | 19.2% of logic and clock cells, routed | `scripts/check_top.py` on top-route-7, d9a4fe8 |
+| channels, pin offsets between tiles | 10 um, 0 | 4.32 and 6.48 um, 0 nm, all 2,160 link pin pairs one net each | `scripts/check_top.py` on top-route-7, d9a4fe8 |
+| skew across the block | 100 ps | 81.0 ps at SS, 80.0 ps at FF (flat timing with all eight routed tiles); 115.2 ps at SS in top-route-6, 140.6 ps in make-signoff-5 | top-route-7, d9a4fe8 |
+| neighbour links, flat timing | met | every group met; least hold at FF 15.9 ps (`result_n0`); the design as a whole misses setup at SS by 2.1 ps (`weight_tuser[20]` into `u_feeder.in_first`) and hold at FF by 1.2 ps in func and shift (`u_loader.bank_data[138]` into an SRAM) | top-route-7, d9a4fe8 |
 | line and branch coverage | 90% | 100% lines, 98.9% branches | `signoff --only coverage`, bee0d15 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, bee0d15 |
 
@@ -122,27 +129,21 @@ timing, DRC, LVS and static drop, a route with no router markers, and
 `make signoff` from a clean checkout, run to its last step as one command
 (make-signoff-4 and -5).
 
-Open after top-route-6: setup at SS (-1.7 ps), 2 slew pins, the skew
-across the block in flat timing (115.2 ps at SS), the netlist checks of the
-routed top (a naming fault of the flow, mended in 028a638, not yet run),
-and a `make signoff` from a clean checkout of the current flow. Open, also
-listed in `signoff/pending` and in the integration notes (What stays open),
-with the figures of make-signoff-5: setup at SS, -8.8 ps from
-`weight_tvalid` into `u_feeder.in_final` (the routed repair estimated
-+7.5 ps on global-route estimates); hold at FF, -1.5 ps on 2 endpoints;
-port skew at SS and TT (68.2 and 50.1 ps against 47.2 ps) and the skew
-across the block in flat timing (140.6 ps at SS against 100 ps), both from
-the late registers behind the tree builder's wire buffer and the early
-tiles; 15 slew misses at SS, worst 345.4 ps; flat timing's hold misses of
-8.8 ps at FF in func and 14.1 ps in shift on the weight inputs; and the
-result-stream limit below K = 128 (the rate is K / 128 in projection and
-tree attention, against one beat per cycle in every mode). make-signoff-4
-met port skew (38.7 ps), hold (+6.3 ps) and the block's skew (95.7 ps)
-and missed setup by 6.2 ps. The tiles' timing models are up to 52.9 ps
-optimistic on setup and 31.8 ps on hold against flat timing of
-make-signoff-3 (`scripts/model_vs_flat.sh`, integration notes; not run on
-make-signoff-4 or -5), so the top's sign-off figures across a tile edge
-must be read beside flat timing.
+Open after top-route-7: setup at SS (-3.3 ps, 1 endpoint) and hold at FF
+(-1.2 ps, 1 endpoint) on the routed top, both in sign-off and in flat
+timing; the second round of the routed repair that should close them (not
+yet run); a `make signoff` from a clean checkout of the current flow; and
+the result-stream limit below K = 128 (the rate is K / 128 in projection
+and tree attention, against one beat per cycle in every mode), listed in
+`signoff/pending` and in the integration notes (What stays open). Closed
+in top-route-7 and still to be shown from a clean checkout: port skew,
+slew, the skew across the block in flat timing, flat hold on the weight
+inputs and the netlist checks of the routed top. The tiles' timing models
+are up to 52.9 ps optimistic on setup and 31.8 ps on hold against flat
+timing of make-signoff-3 (`scripts/model_vs_flat.sh`, integration notes;
+not run since), so the top's sign-off figures across a tile edge must be
+read beside flat timing; in top-route-7 flat timing and the top's sign-off
+fail on the same two endpoints.
 
 `make signoff` (make-signoff-5) took 13,845 s (3 h 51 min) as one command
 on this machine's 15 cores (tile at 8 threads, top at 14), with one-thread
