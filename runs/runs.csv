@@ -98,3 +98,4 @@ top-route-7,global route,1.7,0.0,4.3,,,
 top-route-7,detailed route,-23.6,-35.8,-7.1,,0,
 top-route-7,routed repair,-3.6,-3.6,-1.2,,0,
 top-route-7,sign-off,-3.3,-3.3,-1.2,,0,106997
+top-eco-4,routed repair,-4.5,-4.5,1.1,,0,

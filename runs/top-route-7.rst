@@ -110,7 +110,8 @@ global-route estimates: 5.6 ps optimistic on setup and 9.5 ps on hold in
 this run. A second round on the extracted wires, sizing for setup and
 buffers for hold, was tried on this run's repaired database without a
 route (1 thread): it estimated setup at SS from -3.8 to +1.8 ps by sizing
-alone and hold at FF from -1.2 to +8.0 ps. It is in commit 7840309 and
-has not been run with its route.
+alone and hold at FF from -1.2 to +8.0 ps. It is in commit 7840309; with
+its route (trial top-eco-4) it gave hold at FF +1.1 ps and setup at SS
+-4.5 ps.
 
 Layout: ``top-route-7.png``.

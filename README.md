@@ -39,9 +39,11 @@ also tells how its last steps were run after an interruption):
 - Both misses come from the routed repair, which times the nets that it
   changes on global-route estimates (5.6 ps optimistic on setup and 9.5 ps
   on hold in this run). Commit 7840309 adds a second round on the
-  extracted wires (setup by sizing alone, hold with its margin); tried on
-  this run's database without its route, it estimated +1.8 ps of setup at
-  SS and +8.0 ps of hold at FF. It has not been run with its route.
+  extracted wires (setup by sizing alone, hold with its margin). Trial
+  top-eco-4 ran it with its route on a copy of this run's database (no
+  sign-off): hold at FF +1.1 ps (closed), setup at SS -4.5 ps (worse: the
+  resized buffers' nets came out 6.3 ps slower than estimated; record in
+  `runs/top-eco-4.rst`).
 
 The latest run from a clean checkout is make-signoff-5: `make
 signoff` as one command from a clean checkout of 5417e6c (the flow of
@@ -131,8 +133,9 @@ timing, DRC, LVS and static drop, a route with no router markers, and
 
 Open after top-route-7: setup at SS (-3.3 ps, 1 endpoint) and hold at FF
 (-1.2 ps, 1 endpoint) on the routed top, both in sign-off and in flat
-timing; the second round of the routed repair that should close them (not
-yet run); a `make signoff` from a clean checkout of the current flow; and
+timing (the second round of the routed repair closed the hold miss and not
+the setup miss in trial top-eco-4); a `make signoff` from a clean checkout
+of the current flow; and
 the result-stream limit below K = 128 (the rate is K / 128 in projection
 and tree attention, against one beat per cycle in every mode), listed in
 `signoff/pending` and in the integration notes (What stays open). Closed
