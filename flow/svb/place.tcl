@@ -263,6 +263,62 @@ foreach {gate box} $feeder_groups {
     puts "place: [llength $group] cells of $gate packed in [join $box { }] um"
 }
 
+
+# Pack the feeder's input-stage control registers beside its control logic
+# These eleven registers take their enables and data from the weight ports
+# and the feeder's sequencer, which sit west of the first bank column, and
+# feed the middle stage east of the banks. Left to the placer they went to
+# the channel east of the second column, 135 um from the weight pins, and
+# the port paths crossed the banks three times on their way (top-route-7:
+# pin at x = 0.5 um, logic at 51 um, 134 um, 59 um, register at 136 um;
+# 331 ps from the pin, setup -3.3 ps at SS). Here they sit in the middle of
+# the channel after the first column, level with the foot of the weight
+# pins, so that the ports reach them in one crossing and the long wire
+# falls between two registers.
+set first_column_east 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $sram_master && [ord::dbu_to_microns [[$inst getBBox] xMin]] == $sram_west} {
+        set first_column_east [expr {max($first_column_east, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+    }
+}
+set second_column_west 1e9
+foreach inst [$block getInsts] {
+    set west [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    if {[$inst getMaster] eq $sram_master && $west > $first_column_east} {
+        set second_column_west [expr {min($second_column_west, $west)}]
+    }
+}
+if {$second_column_west - $first_column_east < 10.0} {
+    error "place: no channel of 10 um after the first bank column ($first_column_east to $second_column_west um)"
+}
+set control_names {
+    u_feeder.in_first u_feeder.in_last u_feeder.in_final u_feeder.in_config
+    u_feeder.in_mode[0] u_feeder.in_mode[1] u_feeder.word_valid u_feeder.word_link
+    u_feeder.word_select[0] u_feeder.word_select[1] u_feeder.word_select[2]
+}
+set control_registers {}
+foreach name $control_names {
+    set found {}
+    set prefix "$name\$"
+    foreach inst [$block getInsts] {
+        if {[string equal -length [string length $prefix] $prefix [string map {\\ {}} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "place: [llength $found] registers match $name, not one"
+    }
+    lappend control_registers [lindex $found 0]
+}
+set channel_middle [expr {($first_column_east + $second_column_west) / 2}]
+set weight_foot [expr {$clock_y - $weight_span}]
+set control_box [list [expr {$channel_middle - 3.0}] [expr {$weight_foot - 4.0}] [expr {$channel_middle + 3.0}] [expr {$weight_foot + 4.0}]]
+pack_cells $control_registers $control_box
+foreach inst $control_registers {
+    lappend packed $inst
+    lappend packed_at [$inst getLocation]
+}
+puts "place: [llength $control_registers] input-stage control registers packed in [join $control_box { }] um"
 # Place the cells to find the pins
 global_placement -skip_initial_place -skip_io -density 0.6
 
