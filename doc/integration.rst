@@ -725,7 +725,9 @@ The design as a whole is not signed off. In run make-signoff-3 (release
 1.0) the tile gives SIGNOFF PASS and the top SIGNOFF FAIL: it fails its
 routing and electrical checks, its setup at SS is open in
 ``signoff/pending``, and it passes every other check that applies. These
-items are open, with the figures of that run:
+items are open, with the figures of that run (run top-route-8, which is
+not a release and not a clean checkout, passes sign-off at both levels and
+flat timing; its figures are in the paragraphs on later runs below):
 
 * Setup at SS on the weight inputs into the feeder's input-stage control
   registers, worst -24.3 ps from ``weight_tuser[21]`` to
@@ -814,3 +816,16 @@ timing meets the skew across the block (81.0 ps at SS, 80.0 ps at FF),
 every neighbour group, and hold on the weight inputs, and fails on the same
 two endpoints. Its views come from a database that misses sign-off, so
 they are not a release.
+
+Run top-route-8 (``make signoff`` resumed at the top's placement with the
+flow of 695f967, the top's sign-off run again at ae6501f; not a clean
+checkout) passes sign-off at both levels and flat timing. Setup at SS is
++6.9 ps in the top's sign-off, on ``weight_tuser[21]`` into
+``u_feeder.in_first``, so the 470 ps budget of ``weight_*`` holds at SS
+with 6.9 ps to spare; hold at FF is +4.3 ps. Port skew is 24.2 ps at SS,
+21.1 ps at TT and 19.5 ps at FF against the 47.2 ps that the plan allows.
+Flat timing gives the skew across the block as 75.9 ps at SS and 59.1 ps
+at FF, the tiles' means -10.6 to +7.8 ps from the top's, and every
+neighbour group met (least hold at FF 14.5 ps, ``result_n0``). Its views
+are the best routed views so far; they become a release only from a
+``make signoff`` of a clean checkout.

@@ -99,3 +99,8 @@ top-route-7,detailed route,-23.6,-35.8,-7.1,,0,
 top-route-7,routed repair,-3.6,-3.6,-1.2,,0,
 top-route-7,sign-off,-3.3,-3.3,-1.2,,0,106997
 top-eco-4,routed repair,-4.5,-4.5,1.1,,0,
+top-route-8,clock tree,-53.7,-145.2,3.3,,,
+top-route-8,global route,11.6,0.0,-3.1,,,
+top-route-8,detailed route,18.6,0.0,0.1,,0,
+top-route-8,routed repair,7.2,0.0,4.3,,0,
+top-route-8,sign-off,6.9,0.0,4.3,,0,106997

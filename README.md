@@ -10,40 +10,44 @@ the depth of the accepted path and the bonus token. It is built for ASAP7 at
 a hardened tile `svb_tile`, each with two node rows, and eight
 `fakeram7_256x256` banks.
 
-![Routed top (run make-signoff-5, commit 5417e6c): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/make-signoff-5.png)
+![Routed top (run top-route-8, commit 695f967): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/top-route-8.png)
 
 ## Status
 
-**The block is not signed off.** The latest run is top-route-7 (flow of
-d9a4fe8, `make signoff` resumed at the top's tree stage on make-signoff-5's
-placement, not a clean checkout; record in `runs/top-route-7.rst`, which
-also tells how its last steps were run after an interruption):
+**Both levels pass sign-off in run top-route-8, which is not yet a run
+from a clean checkout; the block is not released as signed off.** Run
+top-route-8: `make signoff` at 14 threads in a fresh clone of 695f967 whose
+build folder was a copy of top-route-7's (make found the tile up to date
+and reran the top from its placement), then the top's sign-off once more
+on the same databases at ae6501f, which drops the two pending rows that
+the run closed (record in `runs/top-route-8.rst`):
 
-- `svb_tile`: SIGNOFF PASS, 28 passed.
-- `svb`: SIGNOFF FAIL, 29 passed; failed: slack only. Setup at SS misses by
-  3.3 ps on 1 endpoint (`weight_tuser[20]` into `u_feeder.in_first`, open in
-  `signoff/pending`); hold at FF misses by 1.2 ps on 1 endpoint in both
-  modes (`u_loader.bank_data[138]` into an SRAM's write data). Port skew
-  (32.9 ps at SS against 47.2 ps), clock slew (53.6 ps), slew (0 pins over,
-  worst 312 ps), routing (0 markers), DRC, LVS, IR drop, power, gate-level
-  simulation, equivalence and the other netlist checks pass.
-- Flat timing: the skew across the block is 81.0 ps at SS and 80.0 ps at FF
-  against 100 ps (top-route-6: 115.2 ps), every tile's skew and offset and
-  every neighbour group are met; it fails on the same two endpoints (setup
-  at SS -2.1 ps, hold at FF -1.2 ps in func and shift).
-- Own checks on the same database: the layout check, the tile's checks,
+- `svb_tile`: SIGNOFF PASS, 27 passed.
+- `svb`: SIGNOFF PASS at ae6501f, 29 passed. In the run itself (695f967)
+  it gave SIGNOFF FAIL on one item only, the pending row of the setup miss
+  that the run had closed. Setup at SS +6.9 ps (`weight_tuser[21]` into
+  `u_feeder.in_first`), hold at FF +4.3 ps, port skew 24.2 ps at SS
+  against 47.2 ps, clock slew 36.8 ps, slew 0 pins over (worst 316.1 ps
+  against 320 ps), routing (0 markers), DRC, LVS, IR drop (0.468%), power
+  (149.7 mW), gate-level simulation, equivalence and the record of the
+  figures pass.
+- Flat timing PASS: setup at SS +6.7 ps, hold at FF +4.3 ps in func and
+  shift, the skew across the block 75.9 ps at SS and 59.1 ps at FF against
+  100 ps, every tile's skew and offset and every neighbour group met (least
+  hold at FF 14.5 ps, `result_n0`).
+- Own checks on the same databases: the layout check, the tile's checks,
   the scan shift through all 40 routed chains of the top (32,906 flops)
   and the tile's 4, the four-state reset simulation and the latency check
   (7 cycles) pass, and the hand-off step wrote its views with a `MANIFEST`
-  of 19 SHA-256 sums (not a release: the top misses sign-off).
-- Both misses come from the routed repair, which times the nets that it
-  changes on global-route estimates (5.6 ps optimistic on setup and 9.5 ps
-  on hold in this run). Commit 7840309 adds a second round on the
-  extracted wires (setup by sizing alone, hold with its margin). Trial
-  top-eco-4 ran it with its route on a copy of this run's database (no
-  sign-off): hold at FF +1.1 ps (closed), setup at SS -4.5 ps (worse: the
-  resized buffers' nets came out 6.3 ps slower than estimated; record in
-  `runs/top-eco-4.rst`).
+  of 19 SHA-256 sums.
+- The change against top-route-7 (commit 695f967) packs the feeder's
+  eleven input-stage control registers beside its sequencer, west of the
+  banks, so that the weight-input paths cross the bank columns once
+  instead of three times. The routed repair met both sides on the
+  extracted wires in its first round, so its second round did not run.
+- Still to be done for the release: one `make signoff` from a clean
+  checkout with an empty build folder, and `signoff run --release` on each
+  level if both pass. The weight-input path's margin is small (6.9 ps).
 
 The latest run from a clean checkout is make-signoff-5: `make
 signoff` as one command from a clean checkout of 5417e6c (the flow of
@@ -74,7 +78,7 @@ in that run's record and the integration notes.
   `build/handoff` with its `MANIFEST` of 19 SHA-256 sums; every stand-alone
   SDC is within its allowance of the project's SDC (the top's at most
   0.436 ps apart). These views are of 5417e6c, not a release; top-route-7
-  wrote its own since.
+  and top-route-8 wrote their own since.
 
 The RTL is frozen at ba9531d (see the plan). make-signoff-5 moved the
 failures from setup and slew to the clock. The tree stage left the tiles'
@@ -109,14 +113,14 @@ its routed repair and sign-off have not been run.
 | skew in a tile | 80 ps | 59.6 ps at SS | tile-signoff-4, 2e50c67 |
 | static IR drop in a tile | 0.6% | 0.149% | tile-signoff-4, 2e50c67 |
 | tile DRC, LVS, routing | clean | clean (router and trace 0 markers) | tile-signoff-4, 2e50c67 |
-| top setup / hold, routed | met | -3.3 ps at SS (1 endpoint, `weight_tuser[20]` into `u_feeder.in_first`, open) / -1.2 ps at FF (1 endpoint, `u_loader.bank_data[138]` into an SRAM's write data, both modes, open); TT +115.1 / +13.4 ps | sign-off run of top-route-7, d9a4fe8 |
-| top slew | 320 ps | 0 pins over at any corner, worst 312 ps at SS | sign-off run of top-route-7, d9a4fe8 |
-| top routing, DRC, LVS, static drop, clocks | clean, 2.4%, port skew 47.2 ps | 0 router markers; DRC clean, LVS pass (metal traced to pins), 0.47% static drop; port skew 32.9 ps at SS, 32.5 ps at TT, 32.0 ps at FF, clock slew 53.6 ps | sign-off run of top-route-7, d9a4fe8 |
-| power at TT, sustained workload (bench `test=workload`) | | 149.3 mW: tiles 77.0, SRAM banks 56.0 (estimate, typical view plus the 4 mW budget each), strip logic 9.9, clock tree 6.5; 1.8 mW of it leakage (`scripts/power_split.py`) | sign-off run of top-route-7, d9a4fe8 |
-| SLVT share of cells, whole block | at most 32% | 19.2% of logic and clock cells, routed | `scripts/check_top.py` on top-route-7, d9a4fe8 |
-| channels, pin offsets between tiles | 10 um, 0 | 4.32 and 6.48 um, 0 nm, all 2,160 link pin pairs one net each | `scripts/check_top.py` on top-route-7, d9a4fe8 |
-| skew across the block | 100 ps | 81.0 ps at SS, 80.0 ps at FF (flat timing with all eight routed tiles); 115.2 ps at SS in top-route-6, 140.6 ps in make-signoff-5 | top-route-7, d9a4fe8 |
-| neighbour links, flat timing | met | every group met; least hold at FF 15.9 ps (`result_n0`); the design as a whole misses setup at SS by 2.1 ps (`weight_tuser[20]` into `u_feeder.in_first`) and hold at FF by 1.2 ps in func and shift (`u_loader.bank_data[138]` into an SRAM) | top-route-7, d9a4fe8 |
+| top setup / hold, routed | met | +6.9 ps at SS (`weight_tuser[21]` into `u_feeder.in_first`) / +4.3 ps at FF, both modes; TT +132.8 / +13.7 ps | sign-off of top-route-8 at ae6501f (databases of 695f967) |
+| top slew | 320 ps | 0 pins over at any corner, worst 316.1 ps at SS | sign-off of top-route-8 at ae6501f |
+| top routing, DRC, LVS, static drop, clocks | clean, 2.4%, port skew 47.2 ps | 0 router markers; DRC clean, LVS pass (metal traced to pins), 0.47% static drop; port skew 24.2 ps at SS, 21.1 ps at TT, 19.5 ps at FF, clock slew 36.8 ps | sign-off of top-route-8 at ae6501f |
+| power at TT, sustained workload (bench `test=workload`) | | 149.7 mW: tiles 77.0, SRAM banks 56.0 (estimate, typical view plus the 4 mW budget each), strip logic 9.9, clock tree 6.8; 1.8 mW of it leakage (`scripts/power_split.py`) | sign-off of top-route-8 at ae6501f |
+| SLVT share of cells, whole block | at most 32% | 19.2% of logic and clock cells, routed | `scripts/check_top.py` on top-route-8, 695f967 |
+| channels, pin offsets between tiles | 10 um, 0 | 4.32 and 6.48 um, 0 nm, all 2,160 link pin pairs one net each | `scripts/check_top.py` on top-route-8, 695f967 |
+| skew across the block | 100 ps | 75.9 ps at SS, 59.1 ps at FF (flat timing with all eight routed tiles); 81.0 ps at SS in top-route-7, 140.6 ps in make-signoff-5 | top-route-8, 695f967 |
+| neighbour links, flat timing | met | every group met; least hold at FF 14.5 ps (`result_n0`); the whole design meets setup at SS (+6.7 ps) and hold at FF (+4.3 ps) in func and shift | top-route-8, 695f967 |
 | line and branch coverage | 90% | 100% lines, 98.9% branches | `signoff --only coverage`, bee0d15 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, bee0d15 |
 
@@ -129,24 +133,23 @@ south pins clear of the supply straps and a gap between stacked banks,
 every abutted link kept one net and every neighbour group met in flat
 timing, DRC, LVS and static drop, a route with no router markers, and
 `make signoff` from a clean checkout, run to its last step as one command
-(make-signoff-4 and -5).
+(make-signoff-4 and -5). In top-route-8 (not a clean checkout) the top's
+sign-off passes as a whole, with setup, hold, port skew, clock slew and
+slew met at every corner, and so does flat timing.
 
-Open after top-route-7: setup at SS (-3.3 ps, 1 endpoint) and hold at FF
-(-1.2 ps, 1 endpoint) on the routed top, both in sign-off and in flat
-timing (the second round of the routed repair closed the hold miss and not
-the setup miss in trial top-eco-4); a `make signoff` from a clean checkout
-of the current flow; and
-the result-stream limit below K = 128 (the rate is K / 128 in projection
-and tree attention, against one beat per cycle in every mode), listed in
-`signoff/pending` and in the integration notes (What stays open). Closed
-in top-route-7 and still to be shown from a clean checkout: port skew,
-slew, the skew across the block in flat timing, flat hold on the weight
-inputs and the netlist checks of the routed top. The tiles' timing models
-are up to 52.9 ps optimistic on setup and 31.8 ps on hold against flat
-timing of make-signoff-3 (`scripts/model_vs_flat.sh`, integration notes;
-not run since), so the top's sign-off figures across a tile edge must be
-read beside flat timing; in top-route-7 flat timing and the top's sign-off
-fail on the same two endpoints.
+Open after top-route-8: a `make signoff` from a clean checkout of the
+current flow, on an empty build folder, which the release needs (top-route-8
+reran the top from its placement in a build folder that held top-route-7's
+tile, and its top's sign-off passed only when run again after the stale
+pending rows were dropped); the result-stream limit below K = 128 (the rate
+is K / 128 in projection and tree attention, against one beat per cycle in
+every mode), listed in `signoff/pending` and in the integration notes (What
+stays open). The tiles' timing models are up to 52.9 ps optimistic on
+setup and 31.8 ps on hold against flat timing of make-signoff-3
+(`scripts/model_vs_flat.sh`, integration notes; not run since), so the
+top's sign-off figures across a tile edge must be read beside flat timing;
+in top-route-8 both pass. The weight inputs' setup margin at SS is small
+(6.9 ps in sign-off, 6.7 ps flat).
 
 `make signoff` (make-signoff-5) took 13,845 s (3 h 51 min) as one command
 on this machine's 15 cores (tile at 8 threads, top at 14), with one-thread
