@@ -41,8 +41,8 @@ the run closed (record in `runs/top-route-8.rst`):
   (7 cycles) pass, and the hand-off step wrote its views with a `MANIFEST`
   of 19 SHA-256 sums.
 - The change against top-route-7 (commit 695f967) packs the feeder's
-  eleven input-stage control registers beside its sequencer, west of the
-  banks, so that the weight-input paths cross the bank columns once
+  eleven input-stage control registers beside its sequencer, in the
+  channel after the first bank column, so that the weight-input paths cross the bank columns once
   instead of three times. The routed repair met both sides on the
   extracted wires in its first round, so its second round did not run.
 - Still to be done for the release: one `make signoff` from a clean
