@@ -64,10 +64,9 @@ testbench run or flow check that covers it.
      - the top's clock tree stage (run top-cts-1): tile clock pins within
        3 ps of each other and the tiles' registers within 3.3 ps of the top's
        mean at SS, but 104 ps of skew across the block; flat timing of the
-       routed top of make-signoff-3 (release 1.0) with all eight routed
-       tiles: 95.0 ps of skew across the block at SS and 71.4 ps at FF, once
-       the feeder's gated registers were packed in compact groups
-       (167.2 ps in top-route-3), closed
+       routed top of make-signoff-6 (release 1.0) with all eight routed
+       tiles: 75.9 ps of skew across the block at SS and 59.1 ps at FF, the
+       tiles' register means -10.6 to +7.8 ps from the top's, closed
    * - R5
      - In projection or tree attention with K below 128, each block gives 64
        result beats while it lasts K / 2 cycles, so at K = 64 the rate is 50%.

@@ -9,16 +9,13 @@ time it. The port and register behaviour is in the interface guide
 (Interface of rhubarb-svb).
 
 Every figure here names the run that made it. Release 1.0 is commit
-768648c, and its figures come from run make-signoff-3: ``make signoff`` from
-a clean checkout, with the tile of that run (byte for byte the tile of
-tile-signoff-4) in every copy. The hand-off views, the sign-off figures, the
-static drop, the power, flat timing, the layout and scan checks and the
-comparison of the tiles' models below are from that run. The outline, the
-pins and the supply grid are those of run top-route-4, which make-signoff-3
-repeats (the placed DEF's pins and outline are the same); the clock
-arrivals quoted from top-route-4 say so. Check the run named beside a
-figure before you rely on it. Figures that rest on the SRAM's abstract or on
-its typical-only timing are marked as estimates.
+549dd4a, and its figures come from run make-signoff-6: ``make signoff`` as
+one command from a clean checkout of that commit, with an empty build
+folder. The hand-off views, the outline, the pins and the supply grid, the
+sign-off figures, the static drop, the power, flat timing, the layout and
+scan checks and the comparison of the tiles' models below are all from that
+run. Figures that rest on the SRAM's abstract or on its typical-only timing
+are marked as estimates.
 
 Outline
 -------
@@ -26,7 +23,7 @@ Outline
 The block's outline is a rectangle with a notch cut from its north-east
 corner, where the KV-cache controller's SRAM column stands. Coordinates are
 in um from the block's south-west corner, as read from the routed database
-of run top-route-4.
+of run make-signoff-6.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +46,8 @@ of run top-route-4.
 
 Nothing of the block lies in the notch on any layer. The routed database has
 placement and routing blockages over it, and no pin, strap or row reaches
-it. The abstract (``svb.lef``) of run make-signoff-3 obstructs M1 to M9 over the rest of the outline and leaves the
-notch open. It has no obstruction on Pad, so your bumps and Pad shapes can
+it. The abstract (``svb.lef``) obstructs M1 to M9 over the rest of the outline
+and leaves the notch open. It has no obstruction on Pad, so your bumps and Pad shapes can
 reach the M9 supply straps. Its SIZE is the bounding box, so your placer
 must take the notch from the obstructions or from the ``notch`` property,
 which reads ``419.72 97.2 569.376 187.92``.
@@ -60,7 +57,7 @@ Pins
 
 All signal pins lie on the west and south edges. There are none on the north
 or east edge and none along the notch. The table is read from the routed
-database of run top-route-4, and each span covers the pin shapes from the
+database of run make-signoff-6, and each span covers the pin shapes from the
 first to the last.
 
 .. list-table::
@@ -80,8 +77,18 @@ first to the last.
    * - west
      - M4
      - 0.200 x 0.024
-     - y 1.248 to 72.408 and 114.960 to 186.648
-     - ``act_*`` (270), ``core_rst_n`` (y 1.248)
+     - y 71.472 and 72.432
+     - ``act_tvalid``, ``act_tready``
+   * - west
+     - M4
+     - 0.200 x 0.024
+     - y 1.776 to 70.152 and 115.152 to 186.648
+     - ``act_tdata``, ``act_tuser``, ``act_tlast`` (268)
+   * - west
+     - M4
+     - 0.200 x 0.024
+     - y 1.248
+     - ``core_rst_n``
    * - west
      - M6
      - 0.128 x 0.032
@@ -92,31 +99,24 @@ first to the last.
      - 0.024 x 0.200
      - x 1.200 to 192.648
      - ``res_*`` (70), ``accept_*`` (98), ``apb_*`` (83, with ``apb_clk`` at
-       x 41.280 and ``apb_rst_n`` at x 75.840), ``scan_*`` (82)
+       x 40.896 and ``apb_rst_n`` at x 67.200), ``scan_*`` (82)
 
 The weight pins have a 40 um span of their own, centred on ``core_clk``
-(y 73.968 to 113.968), and the activation pins take the rest of the west
-edge. Within each span the pins are spread in the order of the mean
-position of the cells that each one reaches, and every pin is on a track of
-its layer. Tracks within 0.144 um of a supply shape at the edge are left
-free, so no pin lies beside a supply shape. The south pins all lie under
-the strip (x below 194.832), so the tiles' south edges carry no pin. The
-block's signals use M2 to M7, and M8 and M9 carry only the supply mesh.
-
-The table above is the layout of release 1.0 (make-signoff-3). The flow on
-the main branch after it gives ``act_tvalid`` and ``act_tready`` a span of
-their own just below the weight pins (y 70.968 to 72.968), since they feed
-the clock-gate enables of the feeder, the loader and the accept unit; the
-other activation pins and ``core_rst_n`` take y 1.0 to 70.468 and
-114.968 to 186.92. No routed run of that flow has finished yet, so its
-exact pin positions are not given here.
+(y 73.968 to 113.968). ``act_tvalid`` and ``act_tready`` have a span of
+their own just below it (y 70.968 to 72.968), because they feed the
+clock-gate enables of the feeder, the loader and the accept unit. The other
+activation pins and ``core_rst_n`` take the rest of the west edge. Within
+each span the pins are spread in the order of the mean position of the cells
+that each one reaches, and every pin is on a track of its layer. Tracks
+within 0.144 um of a supply shape at the edge are left free, so no pin lies
+beside a supply shape. The south pins all lie under the strip (x below
+194.832), so the tiles' south edges carry no pin. The block's signals use
+M2 to M7, and M8 and M9 carry only the supply mesh.
 
 Apart from the two clocks, each signal port that is used meets a single
 buffer placed beside its pin. The buffers are locked and the port nets are
-kept from repair (706 ports in run top-route-4, with 50 more tied or
-unread), so the pin capacitance you see is that of one buffer input. The
-sign-off run of make-signoff-3 found no port that meets logic without a
-buffer.
+kept from repair (706 ports in run make-signoff-6, with 50 more tied or
+unread), so the pin capacitance you see is that of one buffer input.
 
 Port budgets
 ------------
@@ -181,7 +181,7 @@ Supply and static drop
 ----------------------
 
 The supply pins are the M9 straps of VDD and VSS, read from the routed
-database of run top-route-4:
+database of run make-signoff-6:
 
 .. list-table::
    :header-rows: 1
@@ -231,18 +231,19 @@ whole length:
    * - tile
      - 0.6% (4.2 mV)
      - 0.149% (1.04 mV) on VDD, 0.148% on VSS
-     - tile-signoff-4, over its 17 M6 straps of each net
+     - sign-off of the tile in make-signoff-6, over its 17 M6 straps of
+       each net
    * - top
      - 2.4% (16.8 mV)
-     - 0.47% (3.30 mV) on VDD, 0.54% (3.78 mV) on VSS, an estimate
-     - sign-off run of make-signoff-3, over its 53 M9 straps of each net,
-       each tile at 9.623 mW and each SRAM at 7.0 mW
+     - 0.47% (3.28 mV) on VDD, 0.45% (3.18 mV) on VSS, an estimate
+     - sign-off of the top in make-signoff-6, over its 53 M9 straps of
+       each net, each tile at 9.623 mW and each SRAM at 7.0 mW
 
 The top's figure is an estimate, because each SRAM was counted at the
 3.0 mW of its Liberty view at TT plus the 4 mW that the top's limits give
 for its array. A cell inside a tile sees the top's drop at the tile's straps
-plus the tile's own, at most 0.69% on these figures. Of the block's 2.4%,
-1.86% (13.0 mV) is unused in run make-signoff-3. Everything above the M9
+plus the tile's own, at most 0.62% on these figures. Of the block's 2.4%,
+1.93% (13.5 mV) is unused in run make-signoff-6. Everything above the M9
 straps is left to the chip, and so is the drop along each strap between
 your feed points, because the block's figures held every strap ideal from
 end to end.
@@ -252,14 +253,14 @@ Clocks
 
 ``core_clk`` enters on M6 at the west edge (y 93.952 um), at the height of
 the channel between the tile rows, and ``apb_clk`` on M5 at the south edge
-(x 41.280 um), both in run top-route-4. Each is timed with the same
+(x 40.896 um), both in run make-signoff-6. Each is timed with the same
 ``BUFx4_ASAP7_75t_L`` driver as the other inputs. The clock tree is
 described in the top floorplan (rhubarb-svb top floorplan, section Clock
 tree).
 
-The arrivals at the top's own registers below are from the sign-off run of
-top-route-4 (func mode, each register at the midpoint of its early and late
-arrival). The mean is the reference of every port budget.
+The arrivals at the top's own registers below are those of the top's
+sign-off in make-signoff-6 (func mode, the arrival that sign-off gives
+each register). The mean is the reference of every port budget.
 
 .. list-table::
    :header-rows: 1
@@ -273,50 +274,46 @@ arrival). The mean is the reference of every port budget.
      - spread (ps)
    * - ``core_clk``
      - SS
-     - 672.6
-     - 701.4
-     - 739.2
-     - 66.6
+     - 727.1
+     - 751.3
+     - 786.9
+     - 59.8
    * - ``core_clk``
      - TT
-     - 505.5
-     - 530.5
-     - 561.0
-     - 55.5
+     - 546.8
+     - 567.9
+     - 592.3
+     - 45.5
    * - ``core_clk``
      - FF
-     - 410.1
-     - 432.6
-     - 460.2
-     - 50.0
+     - 443.3
+     - 462.8
+     - 487.3
+     - 44.0
    * - ``apb_clk``
      - SS
-     - 214.1
-     - 235.9
-     - 267.9
-     - 53.8
+     - 185.9
+     - 196.3
+     - 211.7
+     - 25.8
    * - ``apb_clk``
      - TT
-     - 157.0
-     - 174.0
-     - 198.2
-     - 41.2
+     - 135.8
+     - 144.6
+     - 156.8
+     - 21.0
    * - ``apb_clk``
      - FF
-     - 124.4
-     - 138.8
-     - 159.6
-     - 35.3
+     - 107.1
+     - 115.2
+     - 125.9
+     - 18.9
 
-Every port register of ``core_clk`` lies within 24.5 ps of the mean at SS,
-inside the 47.2 ps that the port budgets allow, and the clock slew is at
-most 52.1 ps at TT against a limit of 60 ps (sign-off run of
-make-signoff-3, whose ``core_clk`` mean is 704.9 ps at SS and 435.0 ps at
-FF by the flow's report of its routed repair). In flat timing of
-make-signoff-3 the spread across the whole block is 95.0 ps at SS and
-71.4 ps at FF.
-Flat timing (``scripts/flat_timing.sh``, SS and FF only) of the same layout
-gives these arrivals:
+Every port register of ``core_clk`` lies within 24.2 ps of the mean at SS,
+21.1 ps at TT and 19.5 ps at FF, inside the 47.2 ps that the port budgets
+allow, and the clock slew is at most 36.8 ps at TT against a limit of
+60 ps. Flat timing (``scripts/flat_timing.sh``, SS and FF only) of the same
+layout, with all eight routed tiles, gives these arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -326,20 +323,23 @@ gives these arrivals:
      - SS
      - FF
    * - the top's own registers, mean and spread
-     - 701.4, 66.6
-     - 432.6, 50.0
+     - 751.3, 59.8
+     - 462.8, 44.0
    * - the tiles' clock pins
-     - 464.6 to 480.8
-     - 282.1 to 290.4
+     - 527.0 to 536.1
+     - 319.8 to 327.0
    * - each tile's own insertion
-     - 222.0 to 227.7
-     - 130.8 to 132.9
+     - 220.5 to 229.2
+     - 129.9 to 133.4
+   * - skew inside each tile
+     - 59.6
+     - 36.3
    * - tiles' register means less the top's
-     - -14.4 to +6.2
-     - -19.6 to -9.5
+     - +0.5 to +7.8
+     - -10.6 to -5.5
    * - spread across the whole block
-     - 93.1
-     - 71.2
+     - 75.9
+     - 59.1
 
 Operation
 ---------
@@ -404,7 +404,7 @@ and ``scan_en`` are 1 and both clocks run at 100 MHz. ``scan_mode`` also
 bypasses the reset synchronisers, so the tester drives both resets in step
 with the shift clocks.
 
-The 40 chains below were traced in the routed top of run make-signoff-3
+The 40 chains below were traced in the routed top of run make-signoff-6
 with its eight tiles, and a pattern was shifted through each
 (``scripts/scan_shift.py``, 32,906 flops in all):
 
@@ -430,7 +430,7 @@ with its eight tiles, and a pattern was shifted through each
      - ``apb_clk``
      - 454
 
-``scan_out`` is numbered alike. Placement of make-signoff-3 stitched the top's
+``scan_out`` is numbered alike. Placement of make-signoff-6 stitched the top's
 own chains to the same lengths. Every scan flop has only a QN output, so a
 chain of odd length gives its data out inverted. Of these, the 24 tile
 chains of 821 flops invert and the others do not.
@@ -445,7 +445,7 @@ K = 4,096, ``core_clk`` at 0.943 ns, 14,266 ns simulated without cell
 delays, so glitch power is left out). The tile's figure is that of
 ``u_tile_s0`` in the same testbench run, and the top counts every copy with
 it. The split below is by ``scripts/power_split.py`` from the sign-off runs
-of both levels in make-signoff-3:
+of both levels in make-signoff-6:
 
 .. list-table::
    :header-rows: 1
@@ -461,28 +461,28 @@ of both levels in make-signoff-3:
      - 0.699
      - 76.98
      - 51.4%
-   * - SRAM banks, 8 x (3.0 + 4) mW
+   * - SRAM banks, 8 x (3.0 + 4) mW, an estimate
      - 54.95
      - 1.031
      - 55.98
      - 37.4%
    * - clock tree of the strip
-     - 6.61
+     - 6.82
      - 0.008
-     - 6.62
-     - 4.4%
+     - 6.83
+     - 4.6%
    * - strip logic (registers and gates)
-     - 10.16
-     - 0.063
-     - 10.22
-     - 6.8%
+     - 9.82
+     - 0.057
+     - 9.88
+     - 6.6%
    * - total
-     - 148.01
-     - 1.801
-     - 149.81
+     - 147.88
+     - 1.795
+     - 149.67
      -
 
-Leakage is 1.801 mW of the total (1.2%). Inside a tile, the clock tree takes
+Leakage is 1.795 mW of the total (1.2%). Inside a tile, the clock tree takes
 1.93 mW and the registers and gates 7.69 mW of the 9.62 mW, leakage
 (0.087 mW) included.
 
@@ -491,23 +491,10 @@ Hand-off views
 
 ``make views`` collects the views of both levels in ``build/handoff``, with a
 ``MANIFEST`` of their SHA-256 sums that you can check with
-``sha256sum -c MANIFEST`` in that folder. In run make-signoff-3 (release
-1.0), whose last step is the same hand-off step, every view below was
-written, and the step then stopped before it copied the top's stand-alone
-SDCs and wrote the ``MANIFEST``: the top's stand-alone ``func`` SDC gave
--26.4 ps of setup at SS where the project's SDC gives -24.3 ps, 2.1 ps
-apart against the 1.1 ps that the check allows (every other corner, mode
-and check of both levels was within it, the tile's at 0.33 ps at most).
-The stand-alone SDC is the pessimistic one there; the cause is not yet
-found. The top's SDCs of this run are therefore not part of the release.
-In run make-signoff-4 (commit d1687f8, after the release) the same step
-passed and wrote the ``MANIFEST`` of 19 views: the top's stand-alone SDCs
-agreed with the project's to 0.000 ps at SS and within the allowance at
-TT and FF (0.829 ps of setup and 2.157 ps of hold at TT, where the
-reference registers lie apart), and the tile's to 0.328 ps at most. In run
-make-signoff-5 (commit 5417e6c) it passed again with the same 19 views, the
-top's stand-alone SDCs at most 0.436 ps from the project's (setup at FF)
-and the tile's 0.328 ps.
+``sha256sum -c MANIFEST`` in that folder. The last step of ``make signoff``
+is the same hand-off step. In run make-signoff-6 it wrote the 19 views
+below and their ``MANIFEST``, and every stand-alone SDC agreed with the
+project's SDC within the check's allowance (below).
 
 .. list-table::
    :header-rows: 1
@@ -518,35 +505,35 @@ and the tile's 0.328 ps.
      - made by
    * - ``svb/svb.gds``
      - layout of the top with the tiles merged
-     - make-signoff-3, 768648c
+     - make-signoff-6, 549dd4a
    * - ``svb/svb.lef``
      - abstract, with the notch open and named in ``notch``
-     - make-signoff-3, 768648c
+     - make-signoff-6, 549dd4a
    * - ``svb/svb.v``
      - gate-level netlist, with the tiles and SRAMs as instances
-     - make-signoff-3, 768648c
+     - make-signoff-6, 549dd4a
    * - ``svb/svb.spef``
      - parasitics of the top's own nets
-     - make-signoff-3, 768648c
+     - make-signoff-6, 549dd4a
    * - ``svb/svb_slow.lib``, ``svb_typ.lib``, ``svb_fast.lib``
      - timing models at SS, TT and FF (``scripts/views_top_models.tcl``)
-     - make-signoff-3, 768648c
+     - make-signoff-6, 549dd4a
    * - ``svb/svb_func.sdc``, ``svb_shift.sdc``
      - stand-alone constraints of each mode (``scripts/views_sdc.sh``)
-     - not released: written in make-signoff-3 but 2.1 ps off at SS (above)
+     - make-signoff-6, 549dd4a
    * - ``svb_tile/svb_tile.gds``, ``.lef``, ``.v``, ``.spef``
      - layout, abstract, netlist and parasitics of the tile
-     - make-signoff-3, 768648c
+     - make-signoff-6, 549dd4a
    * - ``svb_tile/svb_tile_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - the tile's timing models, which the top is timed with
-     - make-signoff-3, 768648c
+     - make-signoff-6, 549dd4a
    * - ``svb_tile/svb_tile_views.sdc``
      - the constraints the tile's models were written with
-     - make-signoff-3, 768648c
+     - make-signoff-6, 549dd4a
    * - ``svb_tile/svb_tile_func.sdc``, ``svb_tile_shift.sdc``
      - stand-alone constraints of each mode, with the 30 ps hold budget of
-       the result slot that commit 2e50c67 added
-     - make-signoff-3, 768648c
+       the result slot
+     - make-signoff-6, 549dd4a
 
 The kit has only an abstract of ``fakeram7_256x256``, so each bank's place
 in ``svb.gds`` is an empty cell of the SRAM's LEF size. Merge the SRAM's
@@ -560,13 +547,13 @@ arc. The tiles inside the top are timed by their own models and the SRAMs by
 their typical-only view derated by 10%. The models carry the 10% of the
 SRAMs but none of the 5% on-chip variation, which your own derate of the
 model adds. Each of the top's models has 1,097 arcs related to ``core_clk``
-and 118 to ``apb_clk``, and its ``core_clk`` tree runs 724.2 to 911.4 ps at
-SS, 550.7 to 723.0 ps at TT and 446.9 to 612.9 ps at FF (rising edge, from
-top-route-3). Every arc that passes a bank is an estimate. Each output has
-one clock-to-output arc, with no separate early and late value, so your hold
-check at a receiver uses a single arrival. At FF the top's netlist of
-top-route-3 gives ``res_tdata[59]`` 508.7 to 521.1 ps after ``core_clk``
-with no load, and its FF model 512.6 ps at its smallest load (0.72 fF).
+and 118 to ``apb_clk``. Its ``core_clk`` tree runs 710.4 to 801.7 ps at SS,
+535.3 to 611.9 ps at TT and 434.8 to 501.8 ps at FF, and its ``apb_clk``
+tree 164.6 to 199.6 ps at SS, 121.8 to 149.0 ps at TT and 97.3 to 120.7 ps
+at FF (the models' shortest and longest clock tree paths). Every arc that
+passes a bank is an estimate. Each output has one clock-to-output arc, with
+no separate early and late value, so your hold check at a receiver uses a
+single arrival.
 
 The stand-alone SDCs need neither the project's environment variables nor
 the sign-off tool's procedures. Every port delay in them names the register
@@ -574,24 +561,19 @@ whose clock pin stands for the mean arrival (``-reference_pin``), so read
 them with the netlist of the same run. Sign-off picks that register at each
 corner on its own, but an SDC can name only one, so the SDCs are written with
 SS, TT and FF loaded, and each names the register nearest the mean at all
-three corners at once. On top-route-3, an SDC of the top written at SS alone
-matched sign-off exactly at SS but was 5.4 ps off in setup and 3.9 ps in
-hold at FF.
+three corners at once.
 
 ``scripts/views_sdc.sh`` times each written SDC in ``sta`` on the hand-off
 netlist, one corner at a time, and compares its worst slack with that of the
 project's SDC timed in openroad on the routed layout, also one corner at a
 time. It fails when they differ by more than 1 ps plus 1.1 times the
 distance between the two SDCs' reference registers at that corner (each
-session prints its registers' offsets from the mean); on top-route-4 that
-distance was 0.1 ps for ``core_clk`` and up to 11.8 ps for ``apb_clk`` at
-TT, whose few registers lie far apart. With the 1 ps alone, the check
-failed on top-route-4 at TT (setup 1.017 ps apart); with an allowance of
-0.1 ps it failed at TT in shift (hold 0.49 ps apart where the registers
-were 0.14 ps apart), which is the difference between the two tools.
-On the layouts of runs
-top-route-3 and tile-signoff-3 the differences (stand-alone less project, so
-a negative one is pessimistic) were:
+session prints its registers' offsets from the mean). With the 1 ps alone,
+the check had failed at TT on an earlier layout (setup 1.017 ps apart), and
+with 0.1 ps it had failed in shift (hold 0.49 ps apart where the registers
+were 0.14 ps apart), which is the difference between the two tools. In run
+make-signoff-6 the differences (stand-alone less project, so a negative one
+is pessimistic) were:
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +592,7 @@ a negative one is pessimistic) were:
      - 0.000
      - 0.000
      - 0.000
-     - -0.034
+     - -0.328
      - 0.000
      - 0.000
    * - ``svb_tile``
@@ -620,29 +602,28 @@ a negative one is pessimistic) were:
      - 0.000
      - 0.000
      - 0.000
-     - -0.670
+     - -0.238
    * - ``svb``
      - ``func``
-     - -0.842
-     - -0.926
-     - -0.742
+     - -1.025
+     - +0.056
+     - +0.092
      - 0.000
      - 0.000
-     - +0.219
+     - 0.000
    * - ``svb``
      - ``shift``
      - 0.000
      - 0.000
      - 0.000
      - 0.000
-     - -0.103
+     - 0.000
      - 0.000
 
-Every written SDC read in ``sta`` with no warning beyond the kit's own
-Liberty warnings and the fillers and taps that have no Liberty. The worst
-slacks of top-route-3 with its stand-alone ``func`` SDC are -2.2 ps of setup
-at SS and -8.0 ps of hold at FF, against -1.4 ps and -8.2 ps with the
-project's.
+The largest, -1.025 ps on the top's setup at SS in ``func``, is within its
+allowance of 1.050 ps (the reference registers 0.045 ps apart). Every
+written SDC read in ``sta`` with no warning beyond the kit's own Liberty
+warnings and the fillers and taps that have no Liberty.
 
 In shift mode the SDCs hold ``scan_en`` at 1. OpenSTA passes no clock
 through a clock gate whose test enable is held at 1, so the registers behind
@@ -657,9 +638,8 @@ The top is signed off with every tile timed by its model. Flat timing times
 the routed netlists of both levels together, with the tile's parasitics in
 every copy. ``scripts/model_vs_flat.sh`` times the top with the tiles'
 models at SS and FF and sets each neighbour group of flat timing beside it.
-The figures below are from func mode on run make-signoff-3 (the tile's
-views are those of tile-signoff-4 byte for byte). A positive difference
-means that the models give more slack than flat timing:
+The figures below are from func mode on run make-signoff-6. A positive
+difference means that the models give more slack than flat timing:
 
 .. list-table::
    :header-rows: 1
@@ -672,160 +652,82 @@ means that the models give more slack than flat timing:
      - hold FF
      - most optimistic group
    * - chain hop into each tile
-     - +13.4 to +38.2
-     - -15.9 to +31.8
-     - +1.3 to +24.0
-     - -14.9 to +20.4
-     - setup at SS, ``chain_feeder_s0`` +38.2
+     - +12.7 to +33.3
+     - -13.7 to +32.3
+     - +3.8 to +28.6
+     - -17.3 to +17.8
+     - setup at SS, ``chain_feeder_n0`` +33.3
    * - activation slot 0
-     - -18.8 to +49.4
-     - -13.5 to +22.2
-     - -45.4 to +34.6
-     - -13.4 to +21.8
-     - setup at SS, ``act_n2`` +49.4
+     - -18.6 to +52.8
+     - -16.4 to +4.9
+     - -39.3 to +35.3
+     - -15.5 to +6.0
+     - setup at SS, ``act_s4`` +52.8
    * - result slot to the collector
-     - -74.2 to -27.3
-     - +24.0 to +29.7
-     - -68.2 to -27.9
-     - +20.0 to +26.9
-     - hold at SS, ``result_n0`` +29.7
+     - -58.1 to -27.4
+     - +27.7 to +34.4
+     - -56.8 to -23.0
+     - +22.4 to +27.4
+     - hold at SS, ``result_s4`` +34.4
    * - credit slot 0
-     - +27.9 to +52.9
-     - -16.2 to +5.2
-     - +22.0 to +32.3
-     - -16.6 to -2.4
-     - setup at SS, ``credit_n0`` +52.9
+     - +31.4 to +55.5
+     - -17.1 to +1.3
+     - +22.3 to +29.7
+     - -14.4 to -5.6
+     - setup at SS, ``credit_s0`` +55.5
 
-The largest difference is 74.2 ps (``result_n1`` setup at SS, where the
-models are pessimistic). The models are optimistic by up to 52.9 ps on setup
-(``credit_n0`` at SS) and by up to 31.8 ps on hold (``chain_n0_n1`` at SS).
-On the result links at FF, flat timing finds +12.8 ps of hold at
-``u_tile_s0`` and +0.7 ps at ``u_tile_n0``, where the models give +32.8 ps
-and +27.6 ps. For the whole design the models give -24.3 ps of setup at SS
-and +0.5 ps of hold at FF, flat timing -14.9 ps and -4.8 ps.
+The largest difference is 58.1 ps (``result_n1`` setup at SS, where the
+models are pessimistic). The models are optimistic by up to 55.5 ps on setup
+(``credit_s0`` at SS) and by up to 34.4 ps on hold (``result_s4`` at SS).
+On the result links at FF, flat timing finds +14.5 ps of hold at
+``u_tile_n0`` and +17.4 ps at ``u_tile_s0``, where the models give +41.5 ps
+and +43.2 ps. For the whole design the models give +5.8 ps of setup at SS
+and +4.3 ps of hold at FF in ``sta``, flat timing +6.7 ps and +4.3 ps.
 
 Two properties of the tile's models bear on this, though the differences
 were not split further by cause. Each output has one clock-to-output arc,
-close to the latest path. At FF, ``res_west[0]`` of the tile of
-tile-signoff-4 alone arrives 189.6 to 196.9 ps after its clock with no load,
-and its model gives 197.3 ps at its smallest load (1.44 fF), so hold at the
-receiver is timed from about the late path. The models' setup and hold
-checks also carry none of the 5% derate that flat timing applies to every
-cell and net inside the tile, because the SDC derates delays and not checks,
-and the derate on a clock-to-output arc applies to the arc as a whole. To
-cover an optimistic model on these figures, keep 53 ps of setup and 32 ps of
-hold margin on every path that crosses a tile's edge, or time those paths
-flat. The tile's own paths are in none of these groups, because they are
-timed in the tile's own sign-off.
+close to the latest path, so hold at the receiver is timed from about the
+late path. The models' setup and hold checks also carry none of the 5%
+derate that flat timing applies to every cell and net inside the tile,
+because the SDC derates delays and not checks, and the derate on a
+clock-to-output arc applies to the arc as a whole. To cover an optimistic
+model on these figures, keep 56 ps of setup and 35 ps of hold margin on
+every path that crosses a tile's edge, or time those paths flat. In
+make-signoff-6 every neighbour group meets setup and hold in flat timing
+(least hold 14.5 ps at FF, ``result_n0``). The tile's own paths are in none
+of these groups, because they are timed in the tile's own sign-off.
 
 What stays open
 ---------------
 
-The design as a whole is not signed off. In run make-signoff-3 (release
-1.0) the tile gives SIGNOFF PASS and the top SIGNOFF FAIL: it fails its
-routing and electrical checks, its setup at SS is open in
-``signoff/pending``, and it passes every other check that applies. These
-items are open, with the figures of that run (run top-route-8, which is
-not a release and not a clean checkout, passes sign-off at both levels and
-flat timing; its figures are in the paragraphs on later runs below):
+In run make-signoff-6 both levels give SIGNOFF PASS in ``func`` and
+``shift`` at SS, TT and FF, and flat timing, the layout check, the scan
+shift through all 40 chains, the four-state reset simulation and the
+latency check pass. These items stay open or limit what the figures say:
 
-* Setup at SS on the weight inputs into the feeder's input-stage control
-  registers, worst -24.3 ps from ``weight_tuser[21]`` to
-  ``u_feeder.in_final`` (15 endpoints, -170.7 ps in all), so the 470 ps
-  budget of ``weight_*`` is not met at SS. TT and FF meet it (+80.3 ps and
-  +136.5 ps). The path runs from the weight pins to the feeder's logic
-  about 135 um away and back over four long nets.
-* Six M3 spacing markers between signal wires and the VDD and VSS straps by
-  the weight pins (x = 3.7 to 8.0 um, y = 73 to 84 um), left by the route of
-  the routed repair.
-* Slew over the cells' limit of 320 ps on 3 pins at SS, worst 361.6 ps at
-  ``u_feeder.mid_data[122]`` (1 pin at TT).
-* Flat timing misses setup by 14.9 ps at SS (``u_feeder.arm_step[1]`` into
-  ``u_feeder.g_mask[7].row[3]``) and hold at FF by 4.8 ps in func and
-  2.3 ps in shift (``weight_tvalid`` into ``u_feeder.bad_mode``), where
-  sign-off with the tiles' models meets hold by 0.5 ps. Its ``core_clk``
-  spread of 95.0 ps at SS is within the plan's 100 ps, and every neighbour
-  group is met.
-* Hold is met at every corner in both modes in sign-off (worst +0.5 ps at
-  FF).
-* The DRC deck ran on 217 of the die's 1,083 windows and found nothing,
-  and the SRAMs were judged from their abstract alone.
-* The tiles' models are optimistic against flat timing by up to 52.9 ps of
-  setup and 31.8 ps of hold (above).
+* The result stream limits projection and tree attention to K / 128 beats
+  per cycle below K = 128 (51.7% at K = 64), against the requirement of one
+  beat per cycle in every mode. It is listed in ``signoff/pending``.
+* The weight inputs meet their 470 ps budget at SS by 6.9 ps in the top's
+  sign-off (``weight_tuser[21]`` into ``u_feeder.in_first``) and by 6.7 ps
+  in flat timing. A driver or load outside the block that is worse than the
+  budget's ``BUFx4_ASAP7_75t_L`` and 4 fF uses up that margin.
+* The SRAM banks are judged from their abstract and their typical-only
+  Liberty view (derated by 10%), so the arcs through a bank, the banks' power
+  and the top's static drop are estimates, and DRC and LVS saw no layout
+  inside a bank.
+* The DRC deck of the top ran on 217 of the die's 1,083 windows of 10 um,
+  which is the sample that sign-off draws at this size, and found nothing.
+  The tile's deck ran on 36 of its 80 windows, and two more draws of 36
+  (other seeds, on the same tile layout) found nothing either.
+* The tiles' models are optimistic against flat timing by up to 55.5 ps of
+  setup and 34.4 ps of hold (above).
 * Flat timing has no TT corner, so the models are compared with it at SS
   and FF only.
-* The result stream limits projection and tree attention to K / 128 beats
-  per cycle below K = 128 (51.7% at K = 64).
-
-After release 1.0, run make-signoff-4 (``make signoff`` from a clean
-checkout of d1687f8, which adds the straightening step to the top's
-global route) changed these figures; its views are not a release. The
-tile again gives SIGNOFF PASS. The top gives SIGNOFF FAIL on electrical
-(21 pins over the slew limit at SS, worst 334.2 ps at the scan-enable pins
-of ``u_loader.bank_data``) and on the record of its figures, which it
-moved; its route left no router markers; setup at SS misses by 6.2 ps on
-4 endpoints inside the feeder (``u_feeder.arm_step[1]`` into
-``u_feeder.g_mask[7].row[1]``), while the weight inputs meet their 470 ps
-budget at every corner; hold is met everywhere (+6.3 ps at FF). Flat
-timing gives the same setup miss and misses hold at FF by 3.6 ps in func
-and 6.6 ps in shift from the weight inputs into ``u_feeder.bad_mode``;
-its skew across the block is 95.7 ps at SS and 74.6 ps at FF, and every
-neighbour group is met.
-
-Run make-signoff-5 (``make signoff`` from a clean checkout of 5417e6c,
-which adds the tree stage's delay cells and the activation pins' own span)
-changed them again; its views are not a release either. The tile gives
-SIGNOFF PASS. The top gives SIGNOFF FAIL on slack, clocks, electrical and
-the record of its figures: setup at SS misses by 8.8 ps on 1 endpoint
-(``weight_tvalid`` into ``u_feeder.in_final``, open in
-``signoff/pending``); hold at FF misses by 1.5 ps on 2 endpoints in both
-modes (``u_collector.g_tile[6].u_fifo.word[3]`` into the scan input of
-``u_feeder.north_data[110]``); port skew is 68.2 ps at SS and 50.1 ps at
-TT against 47.2 ps; 15 pins exceed the slew limit at SS (worst 345.4 ps).
-Its route left no router markers. Flat timing meets setup (+12.6 ps at SS)
-and every neighbour group (least hold +9.3 ps at FF, ``result_n0``), and
-fails the skew across the block (140.6 ps at SS) and hold at FF on the
-weight inputs (-8.8 ps in func, -14.1 ps in shift, ``weight_tdata[18]``
-into ``u_feeder.in_data[18]``). The clock causes both: the tiles' registers
-sit 20 to 27 ps before the block's mean in flat timing, and about 190 of
-the top's registers, behind a wire buffer of the tree builder, arrive 52
-to 75 ps after the top's mean. An integrator who reads the top's views of
-make-signoff-5 should take its port registers' clock window as 68.2 ps at
-SS, not the 47.2 ps that the plan allows.
-
-Run top-route-6 (``make signoff`` resumed at the top's tree stage on
-make-signoff-5's placement with the flow of f3d6033; not a clean checkout)
-met port skew (38.3 ps at SS) and hold at every corner (+4.2 ps at FF),
-missed setup at SS by 1.7 ps in the feeder's mask decode and the slew limit
-on 2 pins, and wrote a netlist in which each useful-skew buffer and its net
-share a name, so the netlist checks, the top's scan shift and the hand-off
-step failed; its views are not to be used. Commit 028a638 names the nets
-apart and has not been run.
-
-Run top-route-7 (``make signoff`` resumed at the top's tree stage on
-make-signoff-5's placement with the flow of d9a4fe8; not a clean checkout)
-left the top failing on two endpoints only: setup at SS by 3.3 ps from
-``weight_tuser[20]`` into ``u_feeder.in_first``, so the 470 ps budget of
-``weight_*`` is 3.3 ps short at SS (TT and FF meet it), and hold at FF by
-1.2 ps from ``u_loader.bank_data[138]`` into an SRAM's write data, inside
-the top. Port skew is 32.9 ps at SS against the 47.2 ps that the plan
-allows, so an integrator may take the port registers' window as the plan
-gives it; the tiles are aimed 10 ps after the top's registers, and flat
-timing puts their means -0.6 to +16.0 ps from the block's mean at SS. Flat
-timing meets the skew across the block (81.0 ps at SS, 80.0 ps at FF),
-every neighbour group, and hold on the weight inputs, and fails on the same
-two endpoints. Its views come from a database that misses sign-off, so
-they are not a release.
-
-Run top-route-8 (``make signoff`` resumed at the top's placement with the
-flow of 695f967, the top's sign-off run again at ae6501f; not a clean
-checkout) passes sign-off at both levels and flat timing. Setup at SS is
-+6.9 ps in the top's sign-off, on ``weight_tuser[21]`` into
-``u_feeder.in_first``, so the 470 ps budget of ``weight_*`` holds at SS
-with 6.9 ps to spare; hold at FF is +4.3 ps. Port skew is 24.2 ps at SS,
-21.1 ps at TT and 19.5 ps at FF against the 47.2 ps that the plan allows.
-Flat timing gives the skew across the block as 75.9 ps at SS and 59.1 ps
-at FF, the tiles' means -10.6 to +7.8 ps from the top's, and every
-neighbour group met (least hold at FF 14.5 ps, ``result_n0``). Its views
-are the best routed views so far; they become a release only from a
-``make signoff`` of a clean checkout.
+* The power figures come from a simulation without cell delays, so glitch
+  power is left out.
+* The tile's layout netlist is proved equal to its RTL for 2,898 of its
+  3,283 registers' next states. The other 385, the 384 product registers
+  of the multipliers and one partial sum of a row's adder tree, showed no
+  difference in 64 random runs of 20,000 cycles, which
+  is not a proof.

@@ -75,8 +75,10 @@ in the cycle after a final beat, and ``act_tready`` low during a pass.
 Results
 -------
 
-These figures come from ``signoff run signoff/svb.toml --only
-lock,design,bench,coverage,mutants`` at commit bee0d15.
+These figures come from the sign-off of both levels in run make-signoff-6
+(``make signoff`` from a clean checkout of commit 549dd4a). The bench
+figures and coverage are the top's. The mutants are drawn and run by each
+level's sign-off on its own RTL.
 
 .. list-table::
    :header-rows: 1
@@ -103,15 +105,30 @@ lock,design,bench,coverage,mutants`` at commit bee0d15.
    * - line coverage, branch coverage
      - 100%, 98.9%
      - 90%, 90%
-   * - mutants caught, all modules and control logic
-     - 30 of 30, 19 of 20
+   * - mutants caught in the top, all modules and control logic
+     - 30 of 30, 20 of 20
+     - 26 of 30, 14 of 20
+   * - mutants caught in the tile, all modules and control logic
+     - 29 of 30, 20 of 20
      - 26 of 30, 14 of 20
 
 The bands below K = 128 allow for the two blocks that can run ahead of the
 result stream at the start of a pass and the drain at its end. The branches
 that coverage does not reach are the scan-mode reset bypass, which only
-``scan_mode`` selects. The one surviving mutant holds the reset of the feeder's
-block record write at 0, which no port shows.
+``scan_mode`` selects.
+
+The tile's one surviving mutant inverts the select test of its argmax clear,
+so each row clears its argmax on the second configuration word of a pass
+(select 1) instead of the first (select 0). The feeder sends exactly these
+two words when it arms a pass, eight cycles apart, and every LM head
+update of the pass comes from a weight beat that follows both words down
+the chain, so no stimulus at the block's ports tells the mutant apart, and
+the top's bench does not kill it. A bench
+of the tile alone that sends a configuration word with select 0 and none
+with select 1 would. That bench is not written, and the equivalence is
+argued here, not proved. An earlier draw of mutants at commit bee0d15 left
+one survivor in the top, which held the reset of the feeder's block record
+write at 0, a change that no port shows.
 
 A bad expectation was seen to fail the bench: one bit flipped in each of ten
 expectations (result data, the pad bit, ``res_tlast``, record fields, an APB

@@ -104,3 +104,9 @@ top-route-8,global route,11.6,0.0,-3.1,,,
 top-route-8,detailed route,18.6,0.0,0.1,,0,
 top-route-8,routed repair,7.2,0.0,4.3,,0,
 top-route-8,sign-off,6.9,0.0,4.3,,0,106997
+make-signoff-6,tile sign-off,12.0,0.0,10.0,,0,3962
+make-signoff-6,tree,-53.7,-145.2,3.3,,,
+make-signoff-6,global route,11.6,0.0,-3.1,,,
+make-signoff-6,detailed route,18.6,0.0,0.1,,0,
+make-signoff-6,routed repair,7.2,0.0,4.3,,0,
+make-signoff-6,sign-off,6.9,0.0,4.3,,0,106997
