@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements before design work began, in
 three independent passes: ordinary operation, limits with errors and mode
 changes, and the budgets. A second reading of the plan and the requirements
-added cases S1 to S5. Each row is a fault that was shown with a concrete case.
+added cases S1 to S5, and E1 was found in release 1.0 and fixed by the ECO
+of release 1.1. Each row is a fault that was shown with a concrete case.
 The plan was changed as the fix column says, and the last column names the
 testbench run or flow check that covers it.
 
@@ -159,3 +160,16 @@ testbench run or flow check that covers it.
        has no reset, so it is right as soon as the APB reset ends.
      - bench run ``test=apb_reset``: APB reset while a pass is about to take
        its commit
+   * - E1
+     - NODE_COUNT = 3, PARENT[1] = 0, PARENT[2] = 1, DRAFT_TOKEN[1] =
+       DRAFT_TOKEN[2] = ``0xFFFFF``, and an LM head pass whose outputs are all
+       pads. Every argmax is ``0xFFFFF``, which names no key, and release 1.0
+       accepts nodes 1 and 2 at depth 2 with tokens that nothing verified.
+     - high
+     - A child is accepted only when its parent's argmax is not ``0xFFFFF``.
+       Release 1.1 makes the change as an ECO on release 1.0's routed top,
+       and the record of this case names the root alone, with bonus
+       ``0xFFFFF``.
+     - bench run ``test=tree`` of release 1.1, passes 10 to 12 (all pads,
+       KEY_LIMIT = 0 and higher) and 13 and 14 (mixed passes, the ordinary
+       rule), which fail on release 1.0's RTL

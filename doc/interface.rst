@@ -268,13 +268,16 @@ result beat of the pass has been transferred. ``accept_valid`` stays high, with
 ``accept_data`` unchanged, until ``accept_ready`` is seen high.
 
 Node 0 is the root and is always accepted, at depth 0. Node ``n`` from 1 to
-NODE_COUNT − 1 is accepted when its parent is accepted and its DRAFT_TOKEN
-equals the argmax key index of its parent, all 20 bits compared. Note that a
-DRAFT_TOKEN of ``0xFFFFF`` therefore matches a parent that had no output below
-KEY_LIMIT. Its depth is
-its parent's plus one. Nodes at or above NODE_COUNT are never accepted. The
-deepest accepted node is the accepted node of greatest depth, the lower node
-index on a tie.
+NODE_COUNT − 1 is accepted when its parent is accepted, the parent had at
+least one output below KEY_LIMIT (its argmax key index is not ``0xFFFFF``),
+and its DRAFT_TOKEN equals the argmax key index of its parent, all 20 bits
+compared. Its depth is its parent's plus one. Nodes at or above NODE_COUNT are
+never accepted. The deepest accepted node is the accepted node of greatest
+depth, the lower node index on a tie. A deepest node that had no output below
+KEY_LIMIT still gives the bonus token ``0xFFFFF``.
+
+Release 1.0 left out the second condition, so a DRAFT_TOKEN of ``0xFFFFF``
+was accepted against a parent that had no output below KEY_LIMIT.
 
 .. list-table::
    :header-rows: 1

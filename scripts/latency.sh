@@ -5,11 +5,21 @@ set -u
 
 project=$(cd "$(dirname "$0")/.." && pwd)
 build=$project/build/checks/latency
+design=$project/design.json
 
 fail() {
     echo "latency: FAIL $*"
     exit 1
 }
+
+# Read the options; the rest are the bench's plusargs
+while [ $# -gt 0 ]; do
+    case $1 in
+        --design) design=${2:?}; shift 2 ;;
+        --out) build=${2:?}; shift 2 ;;
+        *) break ;;
+    esac
+done
 
 # Check the tools and the macro model
 for tool in iverilog vvp python3 timeout; do
@@ -22,9 +32,9 @@ sram_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/fakeram7_2
 mapfile -t sources < <(python3 -c '
 import json, os, sys
 root = sys.argv[1]
-for name in json.load(open(os.path.join(root, "design.json")))["files"]:
+for name in json.load(open(sys.argv[2]))["files"]:
     print(os.path.join(root, name))
-' "$project") || fail "cannot read design.json"
+' "$project" "$design") || fail "cannot read $design"
 for file in "${sources[@]}"; do
     [ -f "$file" ] || fail "$file does not exist"
 done

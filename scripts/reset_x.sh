@@ -5,6 +5,7 @@ set -u
 
 project=$(cd "$(dirname "$0")/.." && pwd)
 root=$project
+design=
 build=$project/build/checks/reset_x
 run_limit=600
 
@@ -18,7 +19,8 @@ while [ $# -gt 0 ]; do
     case $1 in
         --root) root=$(cd "${2:?}" && pwd) || fail "cannot enter $2"; shift 2 ;;
         --out) build=${2:?}; shift 2 ;;
-        *) fail "unknown argument $1 (use --root DIR and --out DIR)" ;;
+        --design) design=${2:?}; shift 2 ;;
+        *) fail "unknown argument $1 (use --root DIR, --design FILE and --out DIR)" ;;
     esac
 done
 
@@ -32,7 +34,7 @@ sram_model=$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x256.v
 grep -q "^module fakeram7_256x256" "$sram_model" || fail "$sram_model holds no fakeram7_256x256"
 
 # Read the top's file list
-design=$root/design.json
+design=${design:-$root/design.json}
 [ -f "$design" ] || fail "$design does not exist"
 files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
     || fail "cannot read the file list of $design"
