@@ -26,6 +26,7 @@ help:
 	@echo "make eco-signoff eco-flat-timing eco-top-check eco-scan-final eco-reset-x eco-latency   checks of the ECO's top"
 	@echo "make signoff                                          release 1.0's levels and release 1.1's ECO, every check, then the hand-off views"
 	@echo "make views                                            both levels and the ECO, then release 1.1's hand-off views in build/handoff"
+	@echo "make tile-argmax-proof                                proof that the tile's surviving mutant shows at no port"
 	@echo "make ci                                               what CI runs"
 
 # Both levels
@@ -142,6 +143,12 @@ signoff:
 	$(MAKE) --no-print-directory TOP_REQUIRE_ROUTED_VIEWS=1 top-final top-views
 	$(MAKE) --no-print-directory TOP_REQUIRE_ROUTED_VIEWS=1 eco-final eco-views eco-picture
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+# Proof that the tile's surviving mutant (row 0's argmax cleared on word 1
+# instead of word 0) shows at no port under the chain's input rules
+.PHONY: tile-argmax-proof
+tile-argmax-proof:
+	scripts/tile_argmax_equiv.sh --out build/checks/tile_argmax_equiv
 
 # Checks of the routed levels
 .PHONY: tile-scan-final top-scan-final flat-timing top-check

@@ -84,7 +84,9 @@ $(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/synth/1_2_yosys.v $(call eco_stamp,pa
 		$(ECO_CHANGED_SIGNAL) $(ECO_BUILD)/patch/changed.log
 	python3 flow/svb_eco1/patch.py --registers $(foreach pattern,$(ECO_REGISTERS),'$(pattern)') --count $(ECO_REGISTER_COUNT) \
 		--old $(TOP_BUILD)/synth/1_2_yosys.v --new $(ECO_BUILD)/synth/1_2_yosys.v --layout $(TOP_BUILD)/6_final.v \
-		--lef $(ECO_LEFS) --tcl $@ --report $(ECO_BUILD)/patch/patch.txt
+		--lef $(ECO_LEFS) --tcl $@ --report $(ECO_BUILD)/patch/patch.txt --frozen $(ECO_BUILD)/patch/frozen.toml
+	@cmp -s $(ECO_BUILD)/patch/frozen.toml signoff/$(ECO_NAME)_swept.toml \
+		|| { echo "eco: the swept cells differ from signoff/$(ECO_NAME)_swept.toml"; rm -f $@; exit 1; }
 
 # Patched, placed and routed top
 ECO_INPUTS_route = flow/svb_eco1/eco.tcl $(TOP_CORNERS) flow/svb/clock_report.tcl $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef

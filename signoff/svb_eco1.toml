@@ -1,6 +1,6 @@
 # Release 1.1 sign-off of the top after its ECO
 
-include = "signoff/svb.limits.toml"
+include = ["signoff/svb.limits.toml", "signoff/svb_eco1_swept.toml"]
 design = "build/svb_eco1/src/design.json"
 patience = 3
 
@@ -17,8 +17,9 @@ gds = "$eco/6_final.gds"
 
 # What the ECO leaves as release 1.0 built it
 # The patch adds the new cones of the changed registers and sweeps the
-# cells that only their old cones used, so those start cells are listed as
-# removed, each by name, in the file that the patch script writes.
+# cells that only their old cones used. Those start cells are excepted by
+# name in signoff/svb_eco1_swept.toml, which flow/svb_eco1/patch.py writes
+# and make holds equal to the patch of every run.
 [frozen]
 start = "$top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -26,14 +27,15 @@ reason = "a patch of the accept-prefix unit's walk, whose swept cells are the on
 
 # Targets of the ECO
 # The patch copies 1,203 cells and sweeps 1,133 (flow/svb_eco1/patch.py on
-# release 1.0); up to 50 more cells may come from repairing the new cones.
-# Its 3,262 nets are routed again, with room for neighbours that the
-# router takes up. Slack may move by 3 ps against release 1.0 at any
-# corner, for the rerouted neighbours of the patch; the accept-prefix
-# unit's paths have more than that to spare.
+# release 1.0). Synthesis leaves the new cones unbuffered, and their
+# repair added 117 buffers and clones in the trial on release 1.0, so up to
+# 1,350 cells may be added. About 2,350 nets are routed again, with room
+# for neighbours that the router takes up. Slack may move by 3 ps against
+# release 1.0 at any corner, for the rerouted neighbours of the patch; the
+# repair holds the new paths 5 ps inside their limit on estimated wires.
 [[goal]]
 figure = "cells_added"
-max = 1253
+max = 1350
 
 [[goal]]
 figure = "cells_removed"

@@ -25,14 +25,24 @@ set_top_layers
 set block [ord::get_db_block]
 report_stage eco-start
 
-# Record every cell's master and place before the patch
-set start {}
-foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Take the fill out, so that the new cells find free sites
 remove_fillers
+
+# Record every cell's master, place and nets before the patch
+proc cell_record {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+set start {}
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [cell_record $inst]
+}
 global_route -start_incremental
 
 # Apply the patch: new cone cells, the changed registers' inputs, the dead cells swept
@@ -52,6 +62,10 @@ foreach name [lsort -unique $eco_changed_nets] {
         continue
     }
     lappend routed_nets $net
+}
+set routed_names {}
+foreach net $routed_nets {
+    dict set routed_names [$net getName] 1
 }
 puts "eco: [llength $routed_nets] nets to route"
 
@@ -98,6 +112,7 @@ if {[dict size $placed] != [llength $eco_new_cells]} {
     error "eco: [expr {[llength $eco_new_cells] - [dict size $placed]}] new cells have no placed neighbour"
 }
 
+
 # Legalise the new cells with every start cell locked
 set locked {}
 foreach inst [$block getInsts] {
@@ -106,44 +121,128 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement -max_displacement {60 60}
-check_placement
-puts "eco: new cells legalised"
-
-# Repair on estimated wires for the new nets, the start cells held
-# Only the new cells may be sized, and both repairs work without margin,
-# so that they act on what the patch broke and leave the released
-# layout's own near misses (hold at FF +4.3 ps) as they are.
+# Legalise them with two sites of room on each side, then without
+# The means draw the new cones together: legalised tight, 707 of the 1,203
+# new cells came to lie in one 20 um square, and the route of that run
+# still had 12,169 markers after three passes. Putting each cell in the
+# place of a swept cell instead spread the cones over 120 um, and setup at
+# SS missed by 48.9 ps after repair. The room spreads each cone around its
+# mean over about twice its own area.
 set new_names [lmap inst $eco_new_cells {$inst getName}]
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells $new_names]
+set_placement_padding -instances [get_cells $new_names] -left 2 -right 2
+detailed_placement -max_displacement {60 60}
+set_placement_padding -instances [get_cells $new_names] -left 0 -right 0
+check_placement
+set bins {}
+foreach inst $eco_new_cells {
+    lassign [$inst getLocation] x y
+    dict incr bins "[expr {$x / 20000}] [expr {$y / 20000}]"
+}
+puts "eco: new cells legalised, at most [tcl::mathfunc::max {*}[dict values $bins]] in a 20 um square"
+
+# Save the patched and legalised database
+write_db $build/6_1_patched.odb
+
+# Repair slew and load on estimated wires, every other net held
+# Only the nets that the patch made or touched may be buffered, so that the
+# released layout keeps its wiring elsewhere. Synthesis leaves the new
+# cones unbuffered, with up to 107 loads on a mux select.
+set held {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $routed_names [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+puts "eco: [llength $held] nets held for the repair"
 estimate_parasitics -placement
 read_release_parasitics
 report_stage eco-placed
+report_checks -path_delay max -group_path_count 1 -scenes slow -fields {fanout cap slew} -digits 1
 repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+foreach net $held {
+    $net setDoNotTouch 0
+}
+
+# Repair setup and hold of the new paths
+# The setup margin of 5 ps is below the released layout's least slack in
+# this session (the weight inputs, +5.7 ps at SS), so the repair works only
+# on the paths through the new cones. Hold is repaired without margin for
+# the same reason (the released layout has +4.3 ps at FF).
+# A start cell that the repair makes wider is put back to its own size and
+# kept from the next round, since it is locked in its place: in one run the
+# repair widened start cells on the new paths, and nine of them then
+# overlapped their neighbours. Threshold-voltage swaps keep the width.
+set kept {}
+report_stage eco-buffered
+for {set round 1} {$round <= 3} {incr round} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+    set reverted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name]} {
+            continue
+        }
+        set own [[ord::get_db] findMaster [lindex [dict get $start $name] 0]]
+        if {[[$inst getMaster] getWidth] != [$own getWidth]} {
+            $inst swapMaster $own
+            $inst setDoNotTouch 1
+            lappend kept $inst
+            incr reverted
+        }
+    }
+    puts "eco: round $round put $reverted widened start cells back to their own size"
+    report_stage eco-round-$round
+    if {$reverted == 0} {
+        break
+    }
+}
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 0
 report_stage eco-repaired
-unset_dont_touch [get_cells *]
+report_checks -path_delay max -group_path_count 1 -scenes slow -fields {fanout cap slew} -digits 1
 
 # Legalise what the repair added, then unlock the start cells
 detailed_placement -max_displacement {60 60}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+check_placement
+if {[info exists ::env(ECO_PLACE_ONLY)]} {
+    exit
+}
+
+# Route every net of a cell that is new, or whose master, place or
+# connections changed, and every net such a cell had before
+# The repair resizes, swaps pins and clones on the new paths, and each of
+# those changes a start cell's pins or nets.
 set new_cells 0
+set changed_cells 0
 foreach inst [$block getInsts] {
-    if {![dict exists $start [$inst getName]]} {
+    set name [$inst getName]
+    set record [cell_record $inst]
+    if {[dict exists $start $name]} {
+        set before [dict get $start $name]
+        if {$record eq $before} {
+            continue
+        }
+        incr changed_cells
+        set nets [concat [dict values [lindex $record 2]] [dict values [lindex $before 2]]]
+    } else {
         incr new_cells
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $routed_nets} {
-                lappend routed_nets $net
-            }
+        set nets [dict values [lindex $record 2]]
+    }
+    foreach net_name $nets {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && ![dict exists $routed_names $net_name]} {
+            lappend routed_nets $net
+            dict set routed_names $net_name 1
         }
     }
 }
-puts "eco: $new_cells cells added with the repair, [llength $routed_nets] nets to route"
+puts "eco: $new_cells cells added and $changed_cells start cells changed with the repair, [llength $routed_nets] nets to route"
 
 # Route the touched nets again
 # Their wires are taken up and the incremental global route gives them
@@ -219,7 +318,7 @@ foreach inst [$block getInsts] {
         incr added
         continue
     }
-    lassign [dict get $start $name] master location
+    lassign [dict get $start $name] master location nets
     if {$master ne [[$inst getMaster] getName]} {
         incr resized
     }
