@@ -117,16 +117,34 @@ result stream at the start of a pass and the drain at its end. The branches
 that coverage does not reach are the scan-mode reset bypass, which only
 ``scan_mode`` selects.
 
-The tile's one surviving mutant inverts the select test of its argmax clear,
-so each row clears its argmax on the second configuration word of a pass
-(select 1) instead of the first (select 0). The feeder sends exactly these
-two words when it arms a pass, eight cycles apart, and every LM head
-update of the pass comes from a weight beat that follows both words down
-the chain, so no stimulus at the block's ports tells the mutant apart, and
-the top's bench does not kill it. A bench
-of the tile alone that sends a configuration word with select 0 and none
-with select 1 would. That bench is not written, and the equivalence is
-argued here, not proved. An earlier draw of mutants at commit bee0d15 left
+The tile's one surviving mutant (number 23 of its draw) inverts the select
+test of row 0's argmax clear, so that row clears its argmax on the second
+configuration word of a pass (select 1) instead of the first (select 0).
+No stimulus at the block's ports tells it apart, and a bench of the tile
+alone cannot either while it keeps the chain's rules: before the first beat
+of a pass the feeder sends both configuration words, and both clears land
+after the last argmax update and record of the previous pass and before the
+first update of the next. ``make tile-argmax-proof``
+(``scripts/tile_argmax_equiv.sh``) proves this. SymbiYosys drives the tile
+and a copy with the mutant, which the script writes from ``rtl/svb_tile.sv``,
+from the same free inputs and compares every output bit in every cycle.
+The sender keeps the chain's rules as assumptions: scan off, configuration
+words 0 and 1 only, both between passes and before a pass's first beat in
+any order and spacing, one mode for all beats of a pass, the final beat
+last in its block, the drain buffer never overfilled, and a pass started
+only when the tile owes no result of an earlier one. Three proven lemmas
+make the comparison inductive, and k-induction at depth 12 proves the
+outputs equal without bound, once from the all-zero state and once from any
+state that both copies share in the first cycle of the tile's reset. A
+cover reaches a whole LM head pass and a cycle in which the two argmax
+registers differ. With the count rule dropped, or with word 0 sent and word
+1 not, the check finds a differing valid result word within 10 cycles. The
+clock gates are modelled as the enables of their flops. The proof says
+nothing of copies that start in different states. The check took 21.5
+minutes on one core and passed (all five tasks as expected); it is not
+part of CI or ``make signoff``.
+
+An earlier draw of mutants at commit bee0d15 left
 one survivor in the top, which held the reset of the feeder's block record
 write at 0, a change that no port shows.
 
@@ -136,6 +154,59 @@ read, a ``apb_pslverr``, a figure bound) made its run print ``BENCH FAIL``.
 
 The latency from the weight port to ``u_tile_s4`` cannot be seen at the ports,
 so an own check measures it inside the RTL (below).
+
+Release 1.1
+-----------
+
+Release 1.1 changes the accept rule (interface guide, Accepted-path record)
+as an ECO, so its testbench, model and cases are patches in
+``eco/svb_eco1`` that ``make eco-sources`` applies to a copy of the sources
+in ``build/svb_eco1/src``. The patched generator writes the cases there, and
+the patched bench reads them from the folder that the define ``SVB_CASES``
+names. The twelve runs are those of release 1.0, since the bench allows no
+more. The ``tree`` run gains five LM head passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - pass
+     - case
+     - record (hex)
+   * - 10
+     - NODE_COUNT = 3, PARENT 0, 0, 1, DRAFT_TOKEN ``0xFFFFF`` for nodes 1
+       and 2, KEY_LIMIT = 0
+     - ``0000000100000001000fffff``, the root alone
+   * - 11
+     - the same tree, every key of the pass a pad at KEY_LIMIT ``0x40000``
+     - the root alone
+   * - 12
+     - a chain of 16 nodes with DRAFT_TOKEN ``0xFFFFF``, KEY_LIMIT = 1, every
+       key a pad
+     - the root alone
+   * - 13
+     - pads and keys mixed at KEY_LIMIT ``0x80000``, draft tokens equal to
+       the argmax, to a pad's key, one bit off and under a rejected parent
+     - ``000091ab0000112b1857ffff``, node 12 at depth 5
+   * - 14
+     - the same at KEY_LIMIT ``0xFFFFF``, with an argmax of ``0xFFFFE``
+     - ``000006ab000006ab146ffffe``, node 10 at depth 6
+
+A node cannot keep ``0xFFFFF`` in a pass that has any output below KEY_LIMIT,
+since every node sees every output and no sum reaches INT32 minimum, so the
+mixed passes 13 and 14 exercise the ordinary rule and behave alike in both
+releases. Under the 1.1 rule four earlier records change: ``edges`` pass 5
+(LM head with only pads), ``random`` passes 0 and 1, and the record that
+``apb_reset`` expects if its pass takes the new configuration.
+
+With the patched bench and cases, release 1.0's ``rtl/svb_accept.sv`` fails
+``tree`` at pass 10 (expected ``0000000100000001000fffff``, seen
+``0000000700000007042fffff``, nodes 1 and 2 accepted), and so do passes 11
+and 12 once the earlier expectation is set to release 1.0's record, while
+passes 13 and 14 pass. ``edges``, ``random`` and ``apb_reset`` fail on
+release 1.0's RTL for the same reason. A flipped path bit in the record of
+pass 10 and a flipped bonus bit in that of pass 14 each made ``tree`` print
+``BENCH FAIL`` on the patched RTL.
 
 Own checks
 ----------

@@ -75,6 +75,9 @@ ECO_REGISTER_COUNT := 27
 ECO_LEFS := $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(TOP_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(TOP_LEF_DIR)/fakeram7_256x256.lef $(TOP_TILE_LEF)
+ECO_LIBERTY := $(foreach flavour,LVT SLVT,$(foreach group,AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+	OA_$(flavour)_SS_nldm_211120.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib,\
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 ECO_INPUTS_patch = flow/svb_eco1/patch.py flow/svb_eco1/changed.sh $(ECO_BUILD)/synth/1_2_yosys.v $(TOP_BUILD)/synth/1_2_yosys.v $(TOP_BUILD)/6_final.v
 ECO_SETTINGS_patch = "registers $(ECO_REGISTERS)" "count $(ECO_REGISTER_COUNT)"
 
@@ -84,7 +87,7 @@ $(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/synth/1_2_yosys.v $(call eco_stamp,pa
 		$(ECO_CHANGED_SIGNAL) $(ECO_BUILD)/patch/changed.log
 	python3 flow/svb_eco1/patch.py --registers $(foreach pattern,$(ECO_REGISTERS),'$(pattern)') --count $(ECO_REGISTER_COUNT) \
 		--old $(TOP_BUILD)/synth/1_2_yosys.v --new $(ECO_BUILD)/synth/1_2_yosys.v --layout $(TOP_BUILD)/6_final.v \
-		--lef $(ECO_LEFS) --tcl $@ --report $(ECO_BUILD)/patch/patch.txt --frozen $(ECO_BUILD)/patch/frozen.toml
+		--lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --tcl $@ --report $(ECO_BUILD)/patch/patch.txt --frozen $(ECO_BUILD)/patch/frozen.toml
 	@cmp -s $(ECO_BUILD)/patch/frozen.toml signoff/$(ECO_NAME)_swept.toml \
 		|| { echo "eco: the swept cells differ from signoff/$(ECO_NAME)_swept.toml"; rm -f $@; exit 1; }
 

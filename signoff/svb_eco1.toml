@@ -26,24 +26,24 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a patch of the accept-prefix unit's walk, whose swept cells are the only start cells that go"
 
 # Targets of the ECO
-# The patch copies 1,203 cells and sweeps 1,133 (flow/svb_eco1/patch.py on
-# release 1.0). Synthesis leaves the new cones unbuffered, and their
-# repair added 117 buffers and clones in the trial on release 1.0, so up to
-# 1,350 cells may be added. About 2,350 nets are routed again, with room
-# for neighbours that the router takes up. Slack may move by 3 ps against
-# release 1.0 at any corner, for the rerouted neighbours of the patch; the
-# repair holds the new paths 5 ps inside their limit on estimated wires.
+# The patch adds 287 cells (261 copied from the patched synthesis and 26
+# inverters) and sweeps 273 (flow/svb_eco1/patch.py on release 1.0).
+# Synthesis leaves the new cones unbuffered, so up to 60 more may come from
+# their repair. About 700 nets are routed again, with room for neighbours
+# that the router takes up. Slack may move by 3 ps against release 1.0 at
+# any corner, for the rerouted neighbours of the patch; the repair holds the
+# new paths 5 ps inside their limit on estimated wires.
 [[goal]]
 figure = "cells_added"
-max = 1350
+max = 350
 
 [[goal]]
 figure = "cells_removed"
-max = 1133
+max = 273
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3500
+max = 1200
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

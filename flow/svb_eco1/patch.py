@@ -2,7 +2,9 @@
 # Functional patch of the routed top
 
 import argparse
+import gzip
 import hashlib
+import random
 import re
 import sys
 from collections import defaultdict
@@ -288,6 +290,106 @@ proc eco_pin {inst pin} {
 """
 
 
+# Output functions of the kit's cells, from Liberty
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        for cell in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+            end = text.find("\n  cell", cell.end())
+            body = text[cell.end():end if end > 0 else len(text)]
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                following = body[pin.end():]
+                stop = re.search(r"\bpin\s*\(", following)
+                scope = following[:stop.start()] if stop else following
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]+)\"", scope)
+                if function and "direction : output" in scope:
+                    functions.setdefault(cell.group(1), {})[pin.group(1)] = function.group(1)
+    return functions
+
+
+# Values of every net of a netlist over random cycles
+# Each leaf (register, macro or port output) takes a random word drawn from
+# its own name, so that two netlists see the same leaves alike, and each
+# gate computes its Liberty function over the words. Nets of equal words
+# are taken to carry the same function of the leaves; sign-off's
+# equivalence check proves the patched layout afterwards.
+# Independent uniform bits would miss the patch: its new term differs only
+# where two 20-bit words are both all ones. So the bits of one register
+# bus move together: in each cycle a bus is all ones or all zeros, each
+# with odds of 1/4, or uniform, drawn from the bus's own name.
+WIDTH = 16384
+MASK = (1 << WIDTH) - 1
+
+
+def bus_of(key):
+    name = re.sub(r"\$[^/]*", "", key)
+    return re.sub(r"\[\d+\](?=(/[^/]*)?$)", "", name)
+
+
+def leaf_word(key, buses={}):
+    bus = bus_of(key)
+    if bus not in buses:
+        draw = random.Random(hashlib.sha256(bus.encode()).digest())
+        first = draw.getrandbits(WIDTH)
+        second = draw.getrandbits(WIDTH)
+        buses[bus] = (first & second, ~first & MASK)
+    ones, uniform = buses[bus]
+    bits = random.Random(hashlib.sha256(key.encode()).digest()).getrandbits(WIDTH)
+    return ones | (uniform & bits)
+
+
+def simulate(netlist, functions):
+    compiled = {}
+    values = {}
+
+    def evaluate(name):
+        master = netlist.cells[name]
+        inputs = {pin: values[netlist.pins[name][pin]] for pin in netlist.inputs_of(name)}
+        for pin, expression in functions[master].items():
+            net = netlist.pins[name].get(pin)
+            if net is None:
+                continue
+            if expression.strip() in ("0", "1"):
+                values[net] = MASK if expression.strip() == "1" else 0
+                continue
+            key = (master, pin)
+            if key not in compiled:
+                text = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                compiled[key] = compile(text, master, "eval")
+            values[net] = eval(compiled[key], {}, inputs) & MASK
+
+    for net in netlist.inputs:
+        values[net] = leaf_word(f"port:{net}")
+    for name in netlist.cells:
+        if netlist.is_leaf(name) or netlist.cells[name] not in functions:
+            for pin, net in netlist.pins[name].items():
+                if netlist.direction(name, pin) == "OUTPUT":
+                    values[net] = leaf_word(f"{name}/{pin}")
+
+    # Evaluate the gates in an order where every input is known
+    pending = {name: sum(1 for pin in netlist.inputs_of(name) if netlist.pins[name][pin] not in values)
+               for name in netlist.cells if not netlist.is_leaf(name) and netlist.cells[name] in functions}
+    ready = sorted(name for name, count in pending.items() if count == 0)
+    while ready:
+        name = ready.pop()
+        evaluate(name)
+        for pin, net in netlist.pins[name].items():
+            if netlist.direction(name, pin) != "OUTPUT":
+                continue
+            for load, load_pin in netlist.loads.get(net, []):
+                if load in pending:
+                    pending[load] -= 1
+                    if pending[load] == 0:
+                        ready.append(load)
+    unknown = [name for name, count in pending.items() if count > 0]
+    if unknown:
+        fail(f"{netlist.path}: {len(unknown)} gates in a loop or without driven inputs, such as {sorted(unknown)[:5]}")
+    return values
+
+
 # A register pattern is a name, or a name's start followed by *
 def matches(name, pattern):
     if pattern.endswith("*"):
@@ -301,6 +403,7 @@ def main():
     parser.add_argument("--new", required=True, help="patched netlist from synthesis")
     parser.add_argument("--layout", required=True, help="netlist of the routed database")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="the kit's Liberty, for the cells' functions")
     parser.add_argument("--registers", nargs="+", required=True, help="patterns of the registers whose next state changed")
     parser.add_argument("--count", type=int, required=True, help="how many registers the patterns match")
     parser.add_argument("--prefix", default="eco1")
@@ -336,10 +439,7 @@ def main():
         fail(f"registers of the release netlist without a match: {sorted(n for v in old_keys.values() for n in v)[:20]}")
     print(f"patch: {renamed} registers paired by their input cones")
 
-    # Find the endpoints whose cones changed
-    old_signature = signatures(old)
-    new_signature = signatures(new)
-    old_ends = endpoints(old)
+    # Take the changed registers' inputs
     new_ends = endpoints(new)
     changed = sorted(end for end in new_ends
                      if not end.startswith("port:") and end.endswith("/D")
@@ -348,42 +448,29 @@ def main():
         fail(f"{len(changed)} registers match, {arguments.count} expected")
     print(f"patch: {len(changed)} registers changed")
 
-    # Map the old netlist's nets by signature
-    by_signature = {}
-    for net, signature in old_signature.items():
-        if net in old.driver or net in old.inputs:
-            by_signature.setdefault(signature, net)
+    # Find each net of the patched netlist by its function in the layout
+    # A net of the patched netlist whose values over the random words equal
+    # a layout net's is taken from the layout. Of several such nets the one
+    # with the fewest loads is taken, not a hold delay cell's, and never a
+    # port's own net, which only its port buffer may load.
+    functions = read_functions(arguments.liberty)
+    new_values = simulate(new, functions)
+    layout_values = simulate(layout, functions)
+    by_value = {}
+    for net, value in layout_values.items():
+        if net in layout.inputs or (net not in layout.driver):
+            continue
+        driver = layout.cells[layout.driver[net][0]]
+        rank = (driver.startswith("HB"), len(layout.loads.get(net, [])), net)
+        if value not in by_value or rank < by_value[value][0]:
+            by_value[value] = (rank, net)
+    print(f"patch: {len(by_value)} distinct functions among {len(layout_values)} layout nets")
 
-    # Find an old net in the layout: a leaf by its pin, a gate by its name
-    # and family, a removed buffer through its input
-    def layout_net(net):
-        while True:
-            driver = old.driver.get(net)
-            if driver is None:
-                if net not in old.inputs:
-                    return None
-                loads = layout.loads.get(net, [])
-                if len(loads) == 1 and family(layout.cells[loads[0][0]]).startswith("BUF"):
-                    buffer = loads[0][0]
-                    return layout.pins[buffer]["Y"]
-                return net
-            name, pin = driver
-            if old.is_leaf(name):
-                if name not in layout.cells or pin not in layout.pins[name]:
-                    fail(f"the layout has no {name}/{pin}")
-                return layout.pins[name][pin]
-            if name in layout.cells and family(layout.cells[name]) == family(old.cells[name]):
-                return layout.pins[name].get(pin)
-            if family(old.cells[name]) == "BUF" and name not in layout.cells:
-                net = old.pins[name]["A"]
-                continue
-            return None
-
-    # Copy the new cones down to nets that the layout has
     # Buffers of synthesis are not copied: their loads take the buffer's input
     copied = {}
     reused = {}
     alias = {}
+    inverted = {}
     order = []
 
     def need(net):
@@ -393,14 +480,17 @@ def main():
             if net in copied or net in reused:
                 stack.pop()
                 continue
-            signature = new_signature[net]
-            match = by_signature.get(signature)
+            match = by_value.get(new_values[net])
             if match is not None:
-                found = layout_net(match)
-                if found is not None:
-                    reused[net] = found
-                    stack.pop()
-                    continue
+                reused[net] = match[1]
+                stack.pop()
+                continue
+            match = by_value.get(MASK ^ new_values[net])
+            if match is not None:
+                inverted[net] = match[1]
+                copied[net] = None
+                stack.pop()
+                continue
             driver = new.driver.get(net)
             if driver is None or new.is_leaf(driver[0]):
                 fail(f"no layout net for leaf net {net}")
@@ -425,7 +515,12 @@ def main():
 
     for end in changed:
         need(new_ends[end])
-    print(f"patch: {len(order)} cells copied, {len(reused)} nets of the layout reused")
+    print(f"patch: {len(order)} cells copied, {len(inverted)} inverters added, {len(reused)} nets of the layout reused")
+
+    # A net whose complement the layout has takes an inverter of its own
+    inverter_names = {}
+    for index, net in enumerate(sorted(inverted)):
+        inverter_names[net] = f"{arguments.prefix}_inverter{index}"
 
     # Name the copies
     def cell_name(name):
@@ -434,6 +529,8 @@ def main():
     def net_name(net):
         while net in alias:
             net = alias[net]
+        if net in inverted:
+            return f"{inverter_names[net]}_net"
         if net in reused:
             return reused[net]
         return f"{arguments.prefix}_net{copied[net].strip('_')}"
@@ -452,6 +549,8 @@ def main():
     for name in order:
         for pin in new.inputs_of(name):
             loads[net_name(new.pins[name][pin])].add((f"new:{name}", pin))
+    for net, source in inverted.items():
+        loads[source].add((f"new:{inverter_names[net]}", "A"))
 
     removed = []
     candidates = set()
@@ -487,8 +586,17 @@ def main():
             master = new.cells[name]
             stream.write(f"set inst [odb::dbInst_create $eco_block [$eco_db findMaster {master}] {{{cell_name(name)}}}]\n")
             stream.write("lappend eco_new_cells $inst\n")
+        for net in sorted(inverted):
+            name = inverter_names[net]
+            stream.write(f"set inst [odb::dbInst_create $eco_block [$eco_db findMaster INVx1_ASAP7_75t_L] {{{name}}}]\n")
+            stream.write("lappend eco_new_cells $inst\n")
         stream.write("\n")
         nets = set()
+        for net in sorted(inverted):
+            name = inverter_names[net]
+            nets.update([inverted[net], f"{name}_net"])
+            stream.write(f"[eco_pin {{{name}}} A] connect [eco_net {{{inverted[net]}}}]\n")
+            stream.write(f"[eco_pin {{{name}}} Y] connect [eco_net {{{name}_net}}]\n")
         for name in order:
             for pin, net in sorted(new.pins[name].items()):
                 target = net_name(net)
@@ -516,9 +624,11 @@ def main():
         stream.write(f"endpoints changed {len(changed)}\n")
         for end in changed:
             stream.write(f"  {end}\n")
-        stream.write(f"cells added {len(order)}\n")
+        stream.write(f"cells added {len(order) + len(inverted)}\n")
         for name in order:
             stream.write(f"  {cell_name(name)} {new.cells[name]}\n")
+        for net in sorted(inverted):
+            stream.write(f"  {inverter_names[net]} INVx1_ASAP7_75t_L\n")
         stream.write(f"cells removed {len(removed)}\n")
         for name in sorted(removed):
             stream.write(f"  {name} {layout.cells[name]}\n")
