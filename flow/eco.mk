@@ -87,7 +87,8 @@ $(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/synth/1_2_yosys.v $(call eco_stamp,pa
 		$(ECO_CHANGED_SIGNAL) $(ECO_BUILD)/patch/changed.log
 	python3 flow/svb_eco1/patch.py --registers $(foreach pattern,$(ECO_REGISTERS),'$(pattern)') --count $(ECO_REGISTER_COUNT) \
 		--old $(TOP_BUILD)/synth/1_2_yosys.v --new $(ECO_BUILD)/synth/1_2_yosys.v --layout $(TOP_BUILD)/6_final.v \
-		--lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --tcl $@ --report $(ECO_BUILD)/patch/patch.txt --frozen $(ECO_BUILD)/patch/frozen.toml
+		--lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --tcl $@ --report $(ECO_BUILD)/patch/patch.txt --frozen $(ECO_BUILD)/patch/frozen.toml \
+		--renamed $(ECO_BUILD)/synth/1_3_renamed.v
 	@cmp -s $(ECO_BUILD)/patch/frozen.toml signoff/$(ECO_NAME)_swept.toml \
 		|| { echo "eco: the swept cells differ from signoff/$(ECO_NAME)_swept.toml"; rm -f $@; exit 1; }
 
@@ -99,7 +100,22 @@ ECO_OPENROAD := env PROJECT_ROOT=$(TOP_ROOT) TOP_BUILD=$(ECO_BUILD) TOP_THREADS=
 	TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
 	taskset -c $(TOP_CPUS) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/patch/patch.tcl $(call eco_stamp,route)
+# Prove the patch before the route: applied to release 1.0's database, its
+# netlist must equal the patched synthesis register by register
+$(ECO_BUILD)/patch/equiv.log: $(ECO_BUILD)/patch/patch.tcl flow/svb_eco1/apply.tcl
+	@echo "eco: equivalence of the patch before placement"
+	rm -rf $(ECO_BUILD)/patch/check
+	mkdir -p $(ECO_BUILD)/patch/check/synth
+	cp $(ECO_BUILD)/synth/1_3_renamed.v $(ECO_BUILD)/patch/check/synth/
+	touch $(ECO_BUILD)/patch/check/6_final.gds
+	env ECO_RELEASE=$(TOP_BUILD) ECO_PATCH=$< ECO_OUT=$(ECO_BUILD)/patch/check/6_final.odb \
+		openroad -exit -no_init -no_splash -threads 1 flow/svb_eco1/apply.tcl > $(ECO_BUILD)/patch/apply.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/patch/apply.log; exit 1; }
+	taskset -c $(TOP_CPUS) signoff run signoff/$(ECO_NAME).toml --only equiv -D eco=$(call top_relative,$(ECO_BUILD))/patch/check \
+		-j $(TOP_THREADS) --out $(ECO_BUILD)/patch/equiv > $@.new 2>&1; status=$$?; cat $@.new; \
+		grep -q "^PASS  equiv" $@.new && [ $$status -eq 0 ] && mv $@.new $@
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/patch/patch.tcl $(ECO_BUILD)/patch/equiv.log $(call eco_stamp,route)
 	@echo "eco: patch, place and route"
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_TIME) $(ECO_OPENROAD) flow/svb_eco1/eco.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/6_final.log; exit 1; }

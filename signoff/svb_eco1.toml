@@ -10,8 +10,13 @@ eco = "build/svb_eco1"
 top = "build/svb"
 views = "build/svb/views"
 
+# The patched synthesis names 70 of the feeder's parent copy registers
+# apart from release 1.0 (parent_copy[1][0] for parent_copy[0][10], and so
+# on), although the feeder is unchanged. The patch script pairs them by the
+# cones of their inputs and writes the netlist again with the release's
+# names, which the equivalence check compares the layout with.
 [files]
-synth = "$eco/synth/1_2_yosys.v"
+synth = "$eco/synth/1_3_renamed.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
@@ -26,20 +31,20 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a patch of the accept-prefix unit's walk, whose swept cells are the only start cells that go"
 
 # Targets of the ECO
-# The patch adds 287 cells (261 copied from the patched synthesis and 26
-# inverters) and sweeps 273 (flow/svb_eco1/patch.py on release 1.0).
-# Synthesis leaves the new cones unbuffered, so up to 60 more may come from
-# their repair. About 700 nets are routed again, with room for neighbours
+# The patch adds 315 cells (286 copied from the patched synthesis and 29
+# inverters) and sweeps 257 (flow/svb_eco1/patch.py on release 1.0).
+# Synthesis leaves the new cones unbuffered, so up to 65 more may come from
+# their repair. About 800 nets are routed again, with room for neighbours
 # that the router takes up. Slack may move by 3 ps against release 1.0 at
 # any corner, for the rerouted neighbours of the patch; the repair holds the
 # new paths 5 ps inside their limit on estimated wires.
 [[goal]]
 figure = "cells_added"
-max = 350
+max = 380
 
 [[goal]]
 figure = "cells_removed"
-max = 273
+max = 257
 
 [[goal]]
 figure = "nets_rerouted"

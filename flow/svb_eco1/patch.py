@@ -319,8 +319,10 @@ def read_functions(paths):
 # Independent uniform bits would miss the patch: its new term differs only
 # where two 20-bit words are both all ones. So the bits of one register
 # bus move together: in each cycle a bus is all ones or all zeros, each
-# with odds of 1/4, or uniform, drawn from the bus's own name.
-WIDTH = 16384
+# with odds of 3/8, or uniform, drawn from the bus's own name. With 16,384
+# cycles and odds of 1/4, the registers that need the new term and the
+# walk's last step at once were still taken as unchanged.
+WIDTH = 131072
 MASK = (1 << WIDTH) - 1
 
 
@@ -333,9 +335,9 @@ def leaf_word(key, buses={}):
     bus = bus_of(key)
     if bus not in buses:
         draw = random.Random(hashlib.sha256(bus.encode()).digest())
-        first = draw.getrandbits(WIDTH)
-        second = draw.getrandbits(WIDTH)
-        buses[bus] = (first & second, ~first & MASK)
+        first, second, third = (draw.getrandbits(WIDTH) for _ in range(3))
+        either = second | third
+        buses[bus] = (first & either, ~either & MASK)
     ones, uniform = buses[bus]
     bits = random.Random(hashlib.sha256(key.encode()).digest()).getrandbits(WIDTH)
     return ones | (uniform & bits)
@@ -410,6 +412,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--frozen", required=True, help="sign-off exceptions for the swept cells")
+    parser.add_argument("--renamed", required=True, help="the patched netlist with the release's register names")
     arguments = parser.parse_args()
 
     # Read the three netlists
@@ -429,15 +432,30 @@ def main():
         key = (old.cells[name],) + tuple(old_signature[old.pins[name][p]] for p in old.inputs_of(name))
         old_keys[key].append(name)
     renamed = 0
+    renames = []
     for name in sorted(new_leaves - old_leaves):
         key = (new.cells[name],) + tuple(new_signature[new.pins[name][p]] for p in new.inputs_of(name))
         if len(old_keys.get(key, [])) != 1:
             fail(f"register {name} of the patched netlist has no single match in the release netlist")
-        new.rename(name, old_keys.pop(key)[0])
+        old_name = old_keys.pop(key)[0]
+        new.rename(name, old_name)
+        renames.append((name, old_name))
         renamed += 1
     if old_keys:
         fail(f"registers of the release netlist without a match: {sorted(n for v in old_keys.values() for n in v)[:20]}")
     print(f"patch: {renamed} registers paired by their input cones")
+
+    # Write the patched netlist with the release's names for those registers
+    # Sign-off compares the layout with this netlist register by register.
+    with open(arguments.new) as stream:
+        text = stream.read()
+    for name, old_name in renames:
+        token = f"\\{name} "
+        if text.count(token) != 1:
+            fail(f"register {name} is named {text.count(token)} times in {arguments.new}")
+        text = text.replace(token, f"\\{old_name} ")
+    with open(arguments.renamed, "w") as stream:
+        stream.write(text)
 
     # Take the changed registers' inputs
     new_ends = endpoints(new)
@@ -452,13 +470,18 @@ def main():
     # A net of the patched netlist whose values over the random words equal
     # a layout net's is taken from the layout. Of several such nets the one
     # with the fewest loads is taken, not a hold delay cell's, and never a
-    # port's own net, which only its port buffer may load.
+    # net on a port or a tile's or bank's pin, which are kept from repair.
     functions = read_functions(arguments.liberty)
     new_values = simulate(new, functions)
     layout_values = simulate(layout, functions)
+    def kept(net):
+        ends = layout.loads.get(net, []) + [layout.driver[net]]
+        return (net in layout.inputs or net in layout.outputs
+                or any(not layout.cells[name].endswith(("_L", "_R", "_SL")) for name, pin in ends))
+
     by_value = {}
     for net, value in layout_values.items():
-        if net in layout.inputs or (net not in layout.driver):
+        if net not in layout.driver or kept(net):
             continue
         driver = layout.cells[layout.driver[net][0]]
         rank = (driver.startswith("HB"), len(layout.loads.get(net, [])), net)
