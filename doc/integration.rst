@@ -17,6 +17,23 @@ scan checks and the comparison of the tiles' models below are all from that
 run. Figures that rest on the SRAM's abstract or on its typical-only timing
 are marked as estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the accept-prefix unit (interface guide,
+Accepted-path record): a child of a node that had no output below
+KEY_LIMIT, whose argmax is ``0xFFFFF``, is never accepted. Release 1.0
+accepted it when its DRAFT_TOKEN was ``0xFFFFF``. The change is an ECO on
+release 1.0's routed top, so the ports, pins, outline, supply grid, clock
+tree, tiles and SRAM banks are those of release 1.0, and so is every figure
+of this page that does not name release 1.1. The ECO adds and sweeps a few
+hundred cells at the south edge of the strip, beside the accept-prefix
+unit, and routes their nets again. ``make views`` writes release 1.1's
+views: the top's from the ECO's database (``build/svb_eco1``) and the
+tile's, unchanged, from release 1.0's tile. The record, timing and views of
+release 1.1 are those of the ``make signoff`` run that releases it; until
+that run, the README lists what is measured.
+
 Outline
 -------
 

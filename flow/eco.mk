@@ -115,11 +115,21 @@ $(ECO_BUILD)/patch/equiv.log: $(ECO_BUILD)/patch/patch.tcl flow/svb_eco1/apply.t
 		-j $(TOP_THREADS) --out $(ECO_BUILD)/patch/equiv > $@.new 2>&1; status=$$?; cat $@.new; \
 		grep -q "^PASS  equiv" $@.new && [ $$status -eq 0 ] && mv $@.new $@
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/patch/patch.tcl $(ECO_BUILD)/patch/equiv.log $(call eco_stamp,route)
+$(ECO_BUILD)/5_patch.odb: $(ECO_BUILD)/patch/patch.tcl $(ECO_BUILD)/patch/equiv.log $(call eco_stamp,route)
 	@echo "eco: patch, place and route"
 	@mkdir -p $(ECO_BUILD)/logs
-	$(ECO_TIME) $(ECO_OPENROAD) flow/svb_eco1/eco.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/6_final.log; exit 1; }
-	@grep "^eco" $(ECO_BUILD)/logs/6_final.log | tail -30
+	$(ECO_TIME) $(ECO_OPENROAD) flow/svb_eco1/eco.tcl > $(ECO_BUILD)/logs/5_patch.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/5_patch.log; exit 1; }
+	@grep "^eco" $(ECO_BUILD)/logs/5_patch.log | tail -30
+	@cat $(ECO_BUILD)/logs/5_patch.odb.time
+
+# Repair of the routed patch on its extracted wires
+ECO_INPUTS_repair = flow/svb_eco1/repair.tcl $(TOP_CORNERS) flow/svb/clock_report.tcl
+ECO_SETTINGS_repair = "threads $(TOP_THREADS)"
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_patch.odb $(call eco_stamp,repair)
+	@echo "eco: repair on the routed patch"
+	$(ECO_TIME) $(ECO_OPENROAD) flow/svb_eco1/repair.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/6_final.log; exit 1; }
+	@grep "^repair\|^final" $(ECO_BUILD)/logs/6_final.log | tail -30
 	@cat $(ECO_BUILD)/logs/6_final.odb.time
 
 # GDS of the patched top, as release 1.0's top is streamed
@@ -157,12 +167,13 @@ $(ECO_BUILD)/reports/final_layout.png: $(ECO_BUILD)/6_final.gds flow/svb_eco1/pi
 	klayout -zz -r flow/svb_eco1/picture.py -rd gds=$(ECO_BUILD)/6_final.gds \
 		-rd out=$@ > $(ECO_BUILD)/logs/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/picture.log; exit 1; }
 
-.PHONY: eco-synth eco-patch eco-route eco-final eco-views eco-picture eco-signoff eco-sources-check
+.PHONY: eco-synth eco-patch eco-route eco-repair eco-final eco-views eco-picture eco-signoff eco-sources-check
 .PHONY: eco-flat-timing eco-top-check eco-scan-final eco-reset-x eco-latency
 
 eco-synth: $(ECO_BUILD)/synth/1_2_yosys.v
 eco-patch: $(ECO_BUILD)/patch/patch.tcl
-eco-route: $(ECO_BUILD)/6_final.odb
+eco-route: $(ECO_BUILD)/5_patch.odb
+eco-repair: $(ECO_BUILD)/6_final.odb
 eco-final: $(ECO_BUILD)/6_final.gds
 eco-views: $(ECO_BUILD)/views/svb.lef
 eco-picture: $(ECO_BUILD)/reports/final_layout.png

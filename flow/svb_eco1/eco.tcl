@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/svb/corners.tcl
 source $::env(PROJECT_ROOT)/flow/svb/clock_report.tcl
 set release $::env(ECO_RELEASE)
 set patch $::env(ECO_PATCH)
-file delete -force $build/6_final.odb $build/6_final.spef
+file delete -force $build/5_patch.odb $build/5_patch.spef
 
 # Open release 1.0's final database with its extracted wires
 read_db $release/6_final.odb
@@ -333,14 +333,10 @@ dict for {name figures} $start {
 }
 puts "eco: cells added $added, removed $removed, resized $resized, moved $moved, nets routed again [llength $routed_nets]"
 
-# Write the final views of the layout
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+# Save the routed patch, then report on the extracted wires
+write_db $build/5_patch.odb
 puts "eco: written"
-
-# Report on the extracted wires
-extract_stage 6_final
+extract_stage 5_patch
 report_stage eco
 report_clock_arrivals eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
