@@ -176,7 +176,7 @@ foreach net $held {
 set kept {}
 report_stage eco-buffered
 for {set round 1} {$round <= 3} {incr round} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     set reverted 0
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -35,13 +35,14 @@ global_route -start_incremental
 # below the released layout's least slack (the weight inputs, +5.7 ps at
 # SS in this session), and a start cell that the repair widens is put back
 # to its own size and kept from the next round, since it is locked in its
-# place.
+# place. No buffer is removed, since a start buffer that goes is a start
+# cell removed: the first run of this stage removed one.
 estimate_parasitics -placement
 read_parasitics 5_patch
 repair_design
 set kept {}
 for {set round 1} {$round <= 3} {incr round} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     set reverted 0
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -10,11 +10,56 @@ the depth of the accepted path and the bonus token. It is built for ASAP7 at
 a hardened tile `svb_tile`, each with two node rows, and eight
 `fakeram7_256x256` banks.
 
-![Routed top (run make-signoff-6, commit 549dd4a): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/make-signoff-6.png)
+![Routed top of release 1.1's ECO with the tiles' layout merged in (run eco1-route-1, commit @@COMMIT@@): the strip with its eight banks (blank, since the kit ships no SRAM layout) at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner; active area and M1 shown](runs/eco1-route-1.png)
 
 ## Status
 
-**Release 1.0 is commit 549dd4a.** Its figures come from run
+**Release 1.0 is commit 549dd4a, and it is the latest release.** Release
+1.1 changes one rule of the accept-prefix unit as an ECO on release 1.0's
+routed top (below). Its ECO is built and signed off in run eco1-route-1,
+but the `make signoff` run from a clean checkout that would release it has
+not been run, so there is no release 1.1 yet.
+
+### Release 1.1 (not yet released)
+
+In 1.1 a node is accepted only if its parent had an output below
+KEY_LIMIT, that is, the parent's argmax is not `0xFFFFF` (interface guide,
+Accepted-path record). The frozen RTL, constraints and flow stay as release
+1.0 has them, so `make` still builds release 1.0's databases and signs them
+off with release 1.0's configurations. The RTL, model and testbench changes
+are patches in `eco/svb_eco1`, which `make eco-sources` applies to a copy in
+`build/svb_eco1/src`. The ECO (`flow/svb_eco1`, `flow/eco.mk`) synthesises
+the patched top with release 1.0's settings, proves in the RTL that only
+`step_accepted` changes (so 27 registers need new inputs), finds each net of
+their new cones in release 1.0's layout by its function over random cycles
+(`flow/svb_eco1/patch.py`), copies only what the layout lacks, sweeps the
+cells left without loads, proves the patched netlist equal to the patched
+synthesis with sign-off's equivalence check, places the new cells with every
+start cell held, repairs and routes the touched nets, repairs again on the
+extracted wires, fills and writes the final database. The ECO's sign-off
+configuration is `signoff/svb_eco1.toml`, with release 1.0's locked limits,
+a `[frozen]` table against release 1.0's final top and its own targets. The
+tile is not touched.
+
+Figures of run eco1-route-1 (record in `runs/eco1-route-1.rst`), from
+commit @@COMMIT@@ in the working build folder, which held release 1.0's
+databases of make-signoff-6:
+
+@@ECO_TABLE@@
+
+The new bench cases (five LM head passes of the `tree` run, the failing
+case among them) fail on release 1.0's RTL at pass 10 (record
+`0000000700000007042fffff`, nodes 1 and 2 accepted, against
+`0000000100000001000fffff`) and pass on the patched RTL and, through
+sign-off's gate simulation, on the ECO's netlist (`doc/verification.rst`,
+Release 1.1). The tile's surviving mutant 23 is proved to show at no port
+under the chain's input rules (`make tile-argmax-proof`, k-induction, 21.5
+minutes); the tile's design is unchanged and the mutant still counts as a
+survivor in its sign-off (29 of 30).
+
+### Release 1.0
+
+Release 1.0's figures come from run
 make-signoff-6: `make signoff` as one command from a clean checkout of that
 commit, with an empty build folder, in 15,764 s (4 h 23 min) on this
 machine's 15 cores (record in `runs/make-signoff-6.rst`). The commits after
@@ -100,8 +145,16 @@ Open:
   registers of the multipliers and one partial sum of a row's adder tree)
   showed no difference in 64 random runs of 20,000
   cycles, which is not a proof.
-- The tile's mutants leave one survivor, argued equivalent at the block's
-  ports but not proved (testbench notes, `doc/verification.rst`).
+- The tile's mutants leave one survivor (23), which `make
+  tile-argmax-proof` proves invisible at the tile's ports under the chain's
+  input rules, from the all-zero state and from the first cycle of the
+  tile's reset (`doc/verification.rst`). Sign-off still counts it as a
+  survivor.
+- Release 1.1: the `make signoff` run from a clean checkout, its
+  `--release` run and the release commit are still to be made. Run
+  eco1-route-1 built and checked the ECO in the working build folder, so
+  its figures are not a release's.
+@@ECO_OPEN@@
 
 ## Using the repository
 
@@ -114,23 +167,27 @@ The test command is
 
     make ci
 
-which runs the source checks of both levels (lock, design, testbench,
-coverage and mutants), the tile flow through placement with its own checks,
-the four-state reset, latency and scan shift simulations, and the early
-sign-off checks of both levels. `make signoff` builds both levels to GDS and
-runs `signoff` on each, flat timing, the layout and scan checks of the
-routed levels, and the reset and latency simulations. `make views` gathers
-the hand-off views in `build/handoff`. `make help` lists the stages.
-Build results go to `build/`.
+which runs the source checks of both levels and of release 1.1's patched
+sources (lock, design, testbench, coverage and mutants), the tile flow
+through placement with its own checks, the four-state reset, latency and
+scan shift simulations of release 1.0's and 1.1's RTL, and the early
+sign-off checks of both levels. `make signoff` builds both levels of
+release 1.0 to GDS, then release 1.1's ECO on release 1.0's top, and runs
+`signoff` on the tile, on release 1.0's top and on the ECO's top, flat
+timing, the layout and scan checks of the routed tops, and the reset and
+latency simulations. `make views` gathers release 1.1's hand-off views in
+`build/handoff`. `make help` lists the stages. Build results go to
+`build/`.
 
 | path | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`, `interface.rst`, `floorplan.rst`), review table, integration notes |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.0, frozen) |
+| `eco/` | release 1.1's patches of the RTL, model, testbench and file list |
 | `model/`, `tests/cases/` | reference model, case generator and the generated cases |
 | `tb/` | testbench |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | synthesis settings and the Tcl stages of each level |
+| `flow/` | synthesis settings and the Tcl stages of each level, and release 1.1's ECO (`flow/svb_eco1`, `flow/eco.mk`) |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs and a record of each run that decided something |
