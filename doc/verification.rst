@@ -208,6 +208,10 @@ release 1.0's RTL for the same reason. A flipped path bit in the record of
 pass 10 and a flipped bonus bit in that of pass 14 each made ``tree`` print
 ``BENCH FAIL`` on the patched RTL.
 
+In the ECO's sign-off (run eco1-route-1) every run passed on the patched
+RTL, on its synthesis and on the ECO's routed netlist, with 100% of lines
+and 98.9% of branches covered and 30 of 30 and 20 of 20 mutants caught.
+
 Own checks
 ----------
 

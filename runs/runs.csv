@@ -110,3 +110,8 @@ make-signoff-6,global route,11.6,0.0,-3.1,,,
 make-signoff-6,detailed route,18.6,0.0,0.1,,0,
 make-signoff-6,routed repair,7.2,0.0,4.3,,0,
 make-signoff-6,sign-off,6.9,0.0,4.3,,0,106997
+eco1-trials,placement (patch by structure),5.7,0.0,4.3,,,
+eco1-trials,detailed route (patch by structure; stopped),,,,,8000,
+eco1-route-1,placement (patch by function),5.6,0.0,4.3,,,
+eco1-route-1,detailed route,-130.4,-2728.1,4.9,,0,
+eco1-route-1,routed repair,-65.0,-1121.9,5.0,,0,

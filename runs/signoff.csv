@@ -18,6 +18,25 @@ svb,setup_slack_ns,-0.008756
 svb,synth_cells,25114
 svb,timed_endpoints,34434
 svb,wire_length_um,430949
+svb_eco1,bench_rate_attention_k32_pct,26.77
+svb_eco1,bench_rate_bad_mode_pct,100
+svb_eco1,bench_rate_k128_pct,100
+svb_eco1,bench_rate_k64_pct,51.73
+svb_eco1,bench_rate_lm_k16_pct,100
+svb_eco1,bench_weight_beat_rate_pct,100
+svb_eco1,cell_area_um2,5093.42
+svb_eco1,core_area_um2,106997
+svb_eco1,die_area_um2,106997
+svb_eco1,excepted_endpoints,2000
+svb_eco1,exceptions,11
+svb_eco1,hold_slack_ns,0.004986
+svb_eco1,max_delays_ns,0.943
+svb_eco1,period_ns,0.943
+svb_eco1,power_mw,149.684
+svb_eco1,setup_slack_ns,-0.065039
+svb_eco1,synth_cells,25196
+svb_eco1,timed_endpoints,34434
+svb_eco1,wire_length_um,437483
 svb_tile,bench_rate_attention_k32_pct,26.77
 svb_tile,bench_rate_bad_mode_pct,100
 svb_tile,bench_rate_k128_pct,100

@@ -10,15 +10,16 @@ the depth of the accepted path and the bonus token. It is built for ASAP7 at
 a hardened tile `svb_tile`, each with two node rows, and eight
 `fakeram7_256x256` banks.
 
-![Routed top of release 1.1's ECO with the tiles' layout merged in (run eco1-route-1, commit @@COMMIT@@): the strip with its eight banks (blank, since the kit ships no SRAM layout) at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner; active area and M1 shown](runs/eco1-route-1.png)
+![Routed top of release 1.1's ECO with the tiles' layout merged in (run eco1-route-1, commit 01cd240): the strip with its eight banks (blank, since the kit ships no SRAM layout) at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner; active area and M1 shown](runs/eco1-route-1.png)
 
 ## Status
 
 **Release 1.0 is commit 549dd4a, and it is the latest release.** Release
 1.1 changes one rule of the accept-prefix unit as an ECO on release 1.0's
-routed top (below). Its ECO is built and signed off in run eco1-route-1,
-but the `make signoff` run from a clean checkout that would release it has
-not been run, so there is no release 1.1 yet.
+routed top (below). Its ECO was built and run through its own sign-off in
+run eco1-route-1, which fails, chiefly on setup at SS in the new logic
+(-65.0 ps), and the `make signoff` run from a clean checkout that would
+release it has not been run, so there is no release 1.1 yet.
 
 ### Release 1.1 (not yet released)
 
@@ -41,11 +42,29 @@ configuration is `signoff/svb_eco1.toml`, with release 1.0's locked limits,
 a `[frozen]` table against release 1.0's final top and its own targets. The
 tile is not touched.
 
-Figures of run eco1-route-1 (record in `runs/eco1-route-1.rst`), from
-commit @@COMMIT@@ in the working build folder, which held release 1.0's
-databases of make-signoff-6:
+Figures of run eco1-route-1 (record in `runs/eco1-route-1.rst`), in the
+working build folder, which held release 1.0's databases of
+make-signoff-6; its stages ran from commits 9393373 (patch), f0a7ba1
+(patch stage) and 9ec8d7b (routed repair), and its sign-off from 01cd240:
 
-@@ECO_TABLE@@
+| figure | release 1.0 (make-signoff-6) | release 1.1's ECO (eco1-route-1) |
+|---|---|---|
+| sign-off | SIGNOFF PASS svb, 30 passed | SIGNOFF FAIL svb_eco1, 26 passed; failed: slack, electrical, frozen, goals (all listed in `signoff/pending`) |
+| patch | | 27 registers; 315 cells added (286 from the patched synthesis, 29 inverters) and 257 swept; the repairs added 44 more |
+| time | | synthesis 33 s, patch 20 s and its proof 26 s, patch stage 3,168 s, routed repair 2,723 s, GDS 12 s, sign-off 1,294 s |
+| frozen aspects | | ports, pins, pin order, outline and clock tree kept; placement: 0 start cells moved, place5241 removed (open) |
+| frozen figures | | 359 cells added, 258 removed, 46 resized, 0 moved, 20,718 nets rerouted |
+| setup at SS / TT / FF | +6.9 / +132.8 / +202.2 ps | -65.0 ps on 27 endpoints of the new cones (open) / +134.4 / +204.2 ps |
+| hold at FF / SS / TT | +4.3 / +18.1 / +13.7 ps | +5.0 / +18.4 / +14.2 ps |
+| slew pins over 320 ps | 0 | 1 (321.3 ps, open) |
+| port skew, clock slew | 24.2 ps, 36.8 ps | 24.6 ps, 35.4 ps |
+| routing, DRC, LVS | 0 markers, clean, clean | 0 markers, clean (sampled windows), clean |
+| equivalence, RTL | pass | equivalent to the patched synthesis; the netlist matches the patched RTL |
+| bench, gate simulation | 12 runs | 12 runs pass on the patched RTL, and all 24 gate-simulation items on the synthesis and the ECO's netlist |
+| coverage, mutants | 100% / 98.9%, 30 of 30 / 19 of 20 | 100% / 98.9%, 30 of 30 / 20 of 20 |
+| power at TT, static drop | 149.7 mW, 0.47% | 149.7 mW, 0.47% |
+| flat timing | pass | setup -65.0 ps at SS (the same paths), hold +5.0 ps at FF, skew 76.3 ps across the block |
+| own checks | pass | layout check, scan shift (40 chains, 32,906 flops), four-state reset and latency (7 cycles) pass |
 
 The new bench cases (five LM head passes of the `tree` run, the failing
 case among them) fail on release 1.0's RTL at pass 10 (record
@@ -124,7 +143,9 @@ at ba9531d), the self-checking testbench with twelve runs, coverage and
 mutants, both levels from synthesis to GDS with their whole sign-off
 (SIGNOFF PASS at every corner in both modes), flat timing of the assembled
 block, the layout, scan, reset and latency checks, and the hand-off views
-with the integration notes (`doc/integration.rst`).
+with the integration notes (`doc/integration.rst`). For release 1.1: the
+rule change with its tests, the ECO flow from the patched sources to the
+final database, and the ECO's sign-off run, whose misses are open below.
 
 Open:
 
@@ -154,7 +175,14 @@ Open:
   `--release` run and the release commit are still to be made. Run
   eco1-route-1 built and checked the ECO in the working build folder, so
   its figures are not a release's.
-@@ECO_OPEN@@
+- Release 1.1's ECO misses setup at SS by 65.0 ps on 27 endpoints of the
+  new cones, because both of its repairs time the nets that they change on
+  placement estimates, which the route made about 70 ps slower each time.
+  It also leaves one slew pin 1.3 ps over its limit, and its routed repair
+  removed one start buffer (since stopped). Its target for rerouted nets
+  left out the neighbours that the router changes (20,718 against 1,200).
+- The ECO's patch stage and routed repair share their route and fill steps
+  as copied code.
 
 ## Using the repository
 
