@@ -7,7 +7,6 @@ export FLOW_HOME PDK_ROOT
 
 include flow/tile.mk
 -include flow/top.mk
--include flow/eco.mk
 
 .PHONY: help synth floorplan pdn place early ci top-sources tile-sources reset-x latency
 
@@ -21,11 +20,8 @@ help:
 	@echo "make top-cts top-grt top-route top-eco top-final      top from its tree to GDS (needs the routed tile)"
 	@echo "make tile-signoff top-signoff                         signoff run of one routed level"
 	@echo "make flat-timing top-check top-scan-final tile-scan-final   own checks of the routed levels"
-	@echo "make eco-sources eco-sources-check                    release 1.1's patched sources and their bench, coverage and mutants"
-	@echo "make eco-synth eco-patch eco-route eco-final eco-views   release 1.1's ECO on the routed top of release 1.0"
-	@echo "make eco-signoff eco-flat-timing eco-top-check eco-scan-final eco-reset-x eco-latency   checks of the ECO's top"
-	@echo "make signoff                                          release 1.0's levels and release 1.1's ECO, every check, then the hand-off views"
-	@echo "make views                                            both levels and the ECO, then release 1.1's hand-off views in build/handoff"
+	@echo "make signoff                                          both levels to GDS, every check, then the hand-off views"
+	@echo "make views                                            both levels to GDS, then the hand-off views in build/handoff"
 	@echo "make tile-argmax-proof                                proof that the tile's surviving mutant shows at no port"
 	@echo "make ci                                               what CI runs"
 
@@ -53,7 +49,7 @@ latency:
 	scripts/latency.sh
 
 # Steps of CI, in order
-CI_STEPS := top-sources tile-sources eco-sources-check reset-x latency eco-reset-x eco-latency tile-ci tile-scan top-early
+CI_STEPS := top-sources tile-sources reset-x latency tile-ci tile-scan top-early
 
 # Run every step of a list, then fail if any step failed
 # $(1) label, $(2) steps
@@ -77,10 +73,8 @@ endef
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
-# Hand-off views of release 1.1
-# Every file is copied or written from the routed databases of its level:
-# the tile's from release 1.0's tile, which the ECO leaves alone, and the
-# top's from the ECO's database.
+# Hand-off views of both levels
+# Every file is copied or written from the routed databases of its level.
 # Each timing model is written by an openroad run with one corner, from an SDC
 # with no driving cell on the clocks. The SDCs are written out with every
 # port budget resolved to its reference register, so that they read without
@@ -94,12 +88,10 @@ HANDOFF_CORNERS := slow typ fast
 views:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory TOP_REQUIRE_ROUTED_VIEWS=1 top-final top-views
-	$(MAKE) --no-print-directory TOP_REQUIRE_ROUTED_VIEWS=1 eco-final eco-views
 	$(MAKE) --no-print-directory handoff
 
 # The views from built levels
-HANDOFF_TOP := $(ECO_BUILD)
-handoff: tile-views tile-final eco-final eco-views
+handoff: tile-views tile-final top-final top-views
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/svb_tile $(HANDOFF)/svb $(HANDOFF_WORK)
 	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/svb_tile/svb_tile.gds
@@ -110,38 +102,37 @@ handoff: tile-views tile-final eco-final eco-views
 		--spef $(TILE_BUILD)/6_final.spef --sdc $(TILE_SDC) --corners "$(HANDOFF_CORNERS)" \
 		--out $(HANDOFF_WORK)/svb_tile --threads $(TOP_THREADS) --cpus $(TOP_CPUS)
 	cp $(HANDOFF_WORK)/svb_tile/svb_tile_func.sdc $(HANDOFF_WORK)/svb_tile/svb_tile_shift.sdc $(HANDOFF)/svb_tile/
-	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/svb/svb.gds
-	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/svb/svb.spef
-	cp $(HANDOFF_TOP)/views/svb.lef $(HANDOFF_TOP)/views/svb.v $(HANDOFF)/svb/
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/svb/svb.gds
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/svb/svb.spef
+	cp $(TOP_BUILD)/views/svb.lef $(TOP_BUILD)/views/svb.v $(HANDOFF)/svb/
 	for corner in $(HANDOFF_CORNERS); do \
 		echo "views: timing model of svb at $$corner"; \
-		env VIEWS_CORNER=$$corner VIEWS_ODB=$(HANDOFF_TOP)/6_final.odb VIEWS_SPEF=$(HANDOFF_TOP)/6_final.spef \
+		env VIEWS_CORNER=$$corner VIEWS_ODB=$(TOP_BUILD)/6_final.odb VIEWS_SPEF=$(TOP_BUILD)/6_final.spef \
 			VIEWS_TILE_LIB=$(TOP_TILE_VIEWS)/svb_tile_$$corner.lib VIEWS_OUT=$(HANDOFF)/svb/svb_$$corner.lib \
 			taskset -c $(TOP_CPUS) openroad -exit -no_init -no_splash -threads $(TOP_THREADS) scripts/views_top_models.tcl \
 			> $(HANDOFF_WORK)/svb_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/svb_$$corner.log; exit 1; }; \
 		grep "^views_top_models:" $(HANDOFF_WORK)/svb_$$corner.log; \
 	done
-	scripts/views_sdc.sh --level svb --odb $(HANDOFF_TOP)/6_final.odb --netlist $(HANDOFF_TOP)/views/svb.v \
-		--spef $(HANDOFF_TOP)/6_final.spef --sdc $(TOP_SDC) --tile-views $(TOP_TILE_VIEWS) --corners "$(HANDOFF_CORNERS)" \
+	scripts/views_sdc.sh --level svb --odb $(TOP_BUILD)/6_final.odb --netlist $(TOP_BUILD)/views/svb.v \
+		--spef $(TOP_BUILD)/6_final.spef --sdc $(TOP_SDC) --tile-views $(TOP_TILE_VIEWS) --corners "$(HANDOFF_CORNERS)" \
 		--out $(HANDOFF_WORK)/svb --threads $(TOP_THREADS) --cpus $(TOP_CPUS)
 	cp $(HANDOFF_WORK)/svb/svb_func.sdc $(HANDOFF_WORK)/svb/svb_shift.sdc $(HANDOFF)/svb/
 	cd $(HANDOFF) && sha256sum */* > MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
-# Sign-off of both levels and the ECO from a clean checkout
-# Each level is built to GDS first, then release 1.1's ECO on release 1.0's
-# top, then every check runs even when an earlier one fails, so that one
-# run reports all that is open. The hand-off views come last, so that a
-# view that fails its own check stops no sign-off step.
+# Sign-off of both levels from a clean checkout
+# Each level is built to GDS first, then every check runs even when an
+# earlier one fails, so that one run reports all that is open. The hand-off
+# views come last, so that a view that fails its own check stops no sign-off
+# step.
 SIGNOFF_STEPS := tile-signoff top-signoff flat-timing top-check tile-check tile-scan-final top-scan-final \
-	reset-x latency eco-signoff eco-flat-timing eco-top-check eco-scan-final eco-reset-x eco-latency handoff
+	reset-x latency handoff
 
 # The tile is built in a make of its own first, so that the top's make
 # starts with the routed tile's views.
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory TOP_REQUIRE_ROUTED_VIEWS=1 top-final top-views
-	$(MAKE) --no-print-directory TOP_REQUIRE_ROUTED_VIEWS=1 eco-final eco-views eco-picture
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # Proof that the tile's surviving mutant (row 0's argmax cleared on word 1

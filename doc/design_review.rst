@@ -167,9 +167,9 @@ testbench run or flow check that covers it.
        accepts nodes 1 and 2 at depth 2 with tokens that nothing verified.
      - high
      - A child is accepted only when its parent's argmax is not ``0xFFFFF``.
-       Release 1.1 makes the change as an ECO on release 1.0's routed top,
-       and the record of this case names the root alone, with bonus
-       ``0xFFFFF``.
+       The accept unit keeps a flag beside each argmax that says whether the
+       node had an output below KEY_LIMIT, and the record of this case names
+       the root alone, with bonus ``0xFFFFF``.
      - bench run ``test=tree`` of release 1.1, passes 10 to 12 (all pads,
        KEY_LIMIT = 0 and higher) and 13 and 14 (mixed passes, the ordinary
        rule), which fail on release 1.0's RTL

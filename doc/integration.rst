@@ -20,19 +20,16 @@ are marked as estimates.
 Release 1.1
 -----------
 
-Release 1.1 changes one rule of the accept-prefix unit (interface guide,
-Accepted-path record): a child of a node that had no output below
-KEY_LIMIT, whose argmax is ``0xFFFFF``, is never accepted. Release 1.0
-accepted it when its DRAFT_TOKEN was ``0xFFFFF``. The change is an ECO on
-release 1.0's routed top, so the ports, pins, outline, supply grid, clock
-tree, tiles and SRAM banks are those of release 1.0, and so is every figure
-of this page that does not name release 1.1. The ECO adds and sweeps a few
-hundred cells at the south edge of the strip, beside the accept-prefix
-unit, and routes their nets again. ``make views`` writes release 1.1's
-views: the top's from the ECO's database (``build/svb_eco1``) and the
-tile's, unchanged, from release 1.0's tile. The record, timing and views of
-release 1.1 are those of the ``make signoff`` run that releases it; until
-that run, the README lists what is measured.
+Release 1.1 changes two behaviours of release 1.0. A child of a node that
+had no output below KEY_LIMIT, whose argmax is ``0xFFFFF``, is never
+accepted (interface guide, Accepted-path record). At a core reset, the two
+readies fall at the edge at which the reset acts and the two valids fall
+with ``core_rst_n`` itself, so no beat is taken that is then lost and no
+valid is high while ``core_rst_n`` is low (interface guide, Resets). The
+ports, their pins, the outline, the supply grid, the tile and the tile's
+views are those of release 1.0. The top is placed, clocked and routed again
+from its changed RTL by the same flow, so every figure of this page names
+the run that made it.
 
 Outline
 -------
@@ -185,7 +182,9 @@ block's outputs change no earlier than that.
      - 2,000 ps each way
    * - ``core_rst_n``, ``apb_rst_n``
      - none
-     - at most 943 ps from the port to the synchronisers, no hold check
+     - at most 943 ps from the port to the synchronisers, and from
+       ``core_rst_n`` to ``res_tvalid`` and ``accept_valid`` with those
+       ports' budgets included (interface guide, Resets), no hold check
      - 2,000 ps on ``core_clk`` and ``apb_clk``
 
 The scan budgets are a fifth of the ``core_clk`` period of the mode (943 ps
@@ -385,11 +384,11 @@ two-flop synchroniser in its own domain, so both clocks must run while you
 reset. Hold each reset low for at least two cycles of its own clock.
 
 To bring the block up, run both clocks, assert both resets and release them
-in either order. Then wait for ``act_tready`` to rise, which it does within
-32 ``core_clk`` cycles after ``core_rst_n`` rises, before you write COMMIT,
-because a COMMIT written while the core domain is still in reset is
+in either order. Then wait for ``act_tready`` to rise before you write
+COMMIT, because a COMMIT written while the core domain is still in reset is
 discarded. The two resets are otherwise independent, and each can be used
-alone (Interface of rhubarb-svb, section Resets):
+alone, as the table sums up. The interface guide (Interface of rhubarb-svb,
+section Resets) gives the cycles and what happens at the edges of each reset.
 
 .. list-table::
    :header-rows: 1
@@ -403,14 +402,14 @@ alone (Interface of rhubarb-svb, section Resets):
        banks keep their contents but are marked invalid, so you must load
        them again before the next pass. A commit that no pass has taken is
        discarded, and PASS_COUNT is cleared. ``weight_tready``,
-       ``act_tready``, ``res_tvalid`` and ``accept_valid`` are low from the
-       third ``core_clk`` edge after ``core_rst_n`` falls until at least 24
-       cycles after it rises.
+       ``act_tready``, ``res_tvalid`` and ``accept_valid`` are held low
+       through the reset.
    * - ``apb_rst_n``
-     - Returns every register to its reset value two or three ``apb_clk``
-       edges after ``apb_rst_n`` falls, and leaves the core domain alone. A
-       pass that has taken its commit runs on unchanged. A pending commit is
-       either taken by one pass or withdrawn, and PASS_COUNT shows which.
+     - Holds every register at its reset value from two or three ``apb_clk``
+       edges after ``apb_rst_n`` falls until two or three edges after it
+       rises, and leaves the core domain alone. A pass that has taken its
+       commit runs on unchanged. A pending commit is either taken by one pass
+       or withdrawn, and STATUS.BUSY and PASS_COUNT show which.
 
 Scan
 ----

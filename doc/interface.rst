@@ -15,8 +15,9 @@ Node ``n`` lives in tile ``n / 2``, row ``n % 2``. Tiles 0 to 4 are
 Ports
 -----
 
-All ports except the APB port and ``apb_rst_n`` are synchronous to
-``core_clk``. The two clocks are asynchronous to each other.
+All ports except the APB port, ``apb_rst_n``, ``scan_in[39:38]`` and
+``scan_out[39:38]`` are synchronous to ``core_clk``. The two scan chains on
+those ports shift on ``apb_clk``. The two clocks are asynchronous to each other.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +132,8 @@ one commit, so a pass never sees a half-written tree.
 2. the banks are valid, which means that a load has finished since the last
    core reset and no load is in progress,
 3. if the commit was written with LOAD = 1, a load has finished since the
-   previous pass started,
+   previous pass started (before the first pass after a core reset, since that
+   reset),
 4. chunk 0 has been preloaded into the tiles, which takes about 10 cycles after
    a load ends,
 5. the accept unit holds no record and is not forming one,
@@ -185,9 +187,10 @@ In steady state, with ``res_tready`` held high, the weight stream runs at one
 beat per cycle in every mode when K is at least 128. In projection and tree
 attention with K below 128, the 64-bit result stream limits it to K / 128 beats
 per cycle, because each block gives 64 result beats whatever K is. LM head mode
-keeps one beat per cycle for every K. Back-pressure on the result stream reaches
-the weight stream only through ``weight_tready``, and a beat that has been taken
-reaches the last tile seven cycles later in every case.
+keeps one beat per cycle for every K, whatever ``res_tready`` does.
+Back-pressure on the result stream reaches the weight stream only through
+``weight_tready``, and a beat that has been taken reaches the last tile seven
+cycles later in every case.
 
 Activation load
 ---------------
@@ -382,18 +385,22 @@ published configuration and sets STATUS.COMMIT_PENDING. It is refused with
 
 * a commit is still pending (sets ERROR.COMMIT_BUSY),
 * NODE_COUNT is 0 or above 16 (sets ERROR.BAD_COUNT), or
-* PARENT of some node ``n`` from 1 to NODE_COUNT − 1 is not below ``n``
-  (sets ERROR.BAD_PARENT).
+* PARENT of some node ``n`` from 1 to NODE_COUNT − 1 (1 to 15 when
+  NODE_COUNT is above 16) is not below ``n`` (sets ERROR.BAD_PARENT).
 
 Where several apply, every one of their bits is set. STATUS.COMMIT_PENDING
-returns to 0 a few apb_clk cycles after a pass has taken the commit, and from
-then on the next COMMIT is accepted, while that pass runs.
+returns to 0 within six apb_clk cycles after a pass has taken the commit, and
+from then on the next COMMIT is accepted, while that pass runs.
 
 STATUS.BANKS_VALID and STATUS.BUSY (a pass is being prepared or running) come
 from the core domain through synchronisers and lag it by up to three apb_clk
-cycles. ERROR.BAD_MODE and ERROR.FRAMING are set from the core domain in the
-same way. PASS_COUNT counts passes whose final beat has been taken, rejected
-ones included, and crosses in Gray code.
+cycles. ERROR.BAD_MODE and ERROR.FRAMING are set from the core domain within
+three apb_clk cycles of their event, or within ten when another event of the
+same kind came in the ten apb_clk cycles before. PASS_COUNT counts passes whose
+final beat has been taken, rejected ones included, crosses in Gray code and
+lags the core by up to three apb_clk cycles, like STATUS. A core reset clears
+it in one step, so a read that completes in the first five apb_clk cycles after
+``core_rst_n`` falls can return any value.
 
 Resets
 ------
@@ -409,22 +416,59 @@ A core reset alone:
 * keeps the bank contents but marks the banks invalid, so a load is needed
   before the next pass,
 * discards a commit that no pass has taken (STATUS.COMMIT_PENDING falls a few
-  apb_clk cycles after the reset ends),
+  apb_clk cycles after the core reset acts, even while ``core_rst_n`` is
+  still low),
 * discards a COMMIT written while the core domain is still in reset, which
   lasts until ``act_tready`` rises,
 * clears PASS_COUNT, and
-* holds ``weight_tready``, ``act_tready``, ``res_tvalid`` and ``accept_valid``
-  low from the third ``core_clk`` edge after ``core_rst_n`` falls until at least
-  24 cycles after it rises. ``act_tready`` rises within 32 cycles after
-  ``core_rst_n`` rises.
+* holds ``weight_tready``, ``act_tready``, ``res_tvalid`` and
+  ``accept_valid`` low.
+
+A COMMIT that completes in the last four ``core_clk`` cycles before
+``act_tready`` rises can be kept or discarded.
+
+The four handshakes are low at these ``core_clk`` edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ports
+     - low at
+   * - ``weight_tready``, ``act_tready``
+     - every ``core_clk`` edge from the third after ``core_rst_n`` falls,
+       the edge at which the core reset acts
+   * - ``res_tvalid``, ``accept_valid``
+     - every ``core_clk`` edge at which ``core_rst_n`` is low, and every
+       edge from the third after the fall on
+
+All four stay low until at least 24 ``core_clk`` cycles after ``core_rst_n``
+rises, and ``act_tready`` rises within 32. A beat transferred at the first or
+second edge after the fall is taken before the reset acts. A load word
+transferred there is written to its bank, and a weight beat belongs to the pass
+that the reset then drops.
+
+The two valids are gated by ``core_rst_n`` itself. The path from
+``core_rst_n`` through the gate to these two ports is bounded at one
+``core_clk`` period, the sink's port budget included (330 ps for the result
+stream, 420 ps for the accept record), so a fall that reaches the port just
+after a ``core_clk`` edge has both valids low at the next edge.
 
 An APB reset alone returns every register to its reset value and does not touch
 the core domain. It acts two or three ``apb_clk`` edges after ``apb_rst_n``
-falls, so an access that completes in those cycles still sees the old values. A pass that has taken its commit runs on unchanged. A commit
-that is pending when ``apb_rst_n`` falls is either taken by one pass or
-withdrawn, and either way the pass sees one whole configuration. PASS_COUNT
-shows which, since STATUS.COMMIT_PENDING reads 0 after the reset in both cases. The handshakes between the
-domains come back into step without any action.
+falls and ends two or three edges after it rises. An access that completes
+before the reset acts still sees the old values.
+
+A pass that has taken its commit runs on unchanged. A commit that is pending
+when ``apb_rst_n`` falls is either taken by one pass or withdrawn, and either
+way the pass sees one whole configuration. STATUS.BUSY shows which as soon as
+no earlier pass is running (1 while the pass that took the commit waits for its
+weights), and PASS_COUNT once that pass has ended. STATUS.COMMIT_PENDING reads
+0 after the reset in both cases. If a pass took the commit in the last few
+``core_clk`` cycles before the reset acted, an access that completes in the
+first ``apb_clk`` cycle after the reset ends still reads COMMIT_PENDING as 1,
+and a COMMIT there is refused with ERROR.COMMIT_BUSY. The handshakes between
+the domains come back into step without any action.
 
 Where requests meet
 -------------------

@@ -50,6 +50,12 @@ NEVER = 1
 RANDOM = 2
 STRETCH = 3
 
+# CORE_RESET flags, and what must be waiting when core_rst_n falls
+KEEP_LOAD = 1
+KEEP_WEIGHTS = 2
+RESULT_WAITING = 1
+RECORD_WAITING = 2
+
 FIGURES = [
     "weight_beat_rate_pct",
     "rate_k128_pct",
@@ -283,8 +289,20 @@ class Run:
         self.spend(cycles * APB_CYCLE)
 
     # Resets
-    def core_reset(self, cycles):
-        self.command(OP_CORE_RESET, cycles, note=f"core reset, {cycles} cycles")
+    def core_reset(self, cycles, keep_load=False, keep_weights=False, waiting=0):
+        note = f"core reset, {cycles} cycles"
+        flags = 0
+        if keep_load:
+            note += ", load source kept"
+            flags |= KEEP_LOAD
+        if keep_weights:
+            note += ", weight source kept until the reset acts"
+            flags |= KEEP_WEIGHTS
+        if waiting & RESULT_WAITING:
+            note += ", result waiting"
+        if waiting & RECORD_WAITING:
+            note += ", record waiting"
+        self.command(OP_CORE_RESET, cycles, flags, waiting, note=note)
         self.block.core_reset()
         self.record_held = False
         self.results_held = False
@@ -292,6 +310,23 @@ class Run:
         self.after_core_reset = True
         self.commit_confirmed = False
         self.spend(cycles + 40)
+
+    def load_through_reset(self, beats, offset, cycles, note="load"):
+        """A load whose source keeps its beats through a core reset that falls offset cycles into it."""
+        if not 0 < offset < len(beats) - cycles:
+            raise ValueError(f"{self.name}: a reset {offset} cycles into a load of {len(beats)} beats misses it")
+        first = len(self.loads)
+        self.loads.extend(beat.packed() for beat in beats)
+        self.command(OP_LOAD, first, len(beats), note=f"{note}, {len(beats)} beats")
+        self.wait_core(offset, f"reset {offset} cycles into the load")
+
+        # Every beat is transferred once: before the reset acts, or after act_tready rises again.
+        # Where the block splits the load does not change the bank contents.
+        self.block.load(beats[:offset])
+        self.core_reset(cycles, keep_load=True)
+        self.block.load(beats[offset:])
+        self.spend(len(beats) + 20)
+        self.wait_loaded()
 
     def apb_reset(self, cycles):
         if self.block.registers.pending is not None:
@@ -1069,6 +1104,88 @@ def core_reset():
     return run
 
 
+def load_reset():
+    run = Run("load_reset", 13)
+    rng = run.rng
+    set_policies(run, (ALWAYS,), (ALWAYS,), (RANDOM, 60), (ALWAYS,))
+    k = 4096
+    run.load(load_beats(rng, all_words(k)), "full load")
+    run.wait_loaded()
+    run.poll(STATUS, STATUS_BANKS_VALID, STATUS_BANKS_VALID, note="banks valid")
+
+    # Reload words at distinct addresses through a core reset, then read every word
+    for index, (offset, cycles, words) in enumerate(((20, 2, 256), (200, 6, 320), (57, 3, 288), (133, 4, 256),
+                                                     (91, 5, 300), (176, 2, 272))):
+        beats = load_beats(rng, rng.sample(all_words(k), words))
+        run.load_through_reset(beats, offset, cycles, f"reload {index}")
+        run.poll(STATUS, STATUS_BANKS_VALID, STATUS_BANKS_VALID, note="banks valid after the reload")
+        run.read(STATUS, note="read STATUS, banks valid, no commit pending")
+
+        # Check every node's sum over every word; in tree attention, key 0 is the output that all nodes see
+        if index % 2 == 0:
+            beats = weight_beats(rng, k, MODE_PROJECTION, random_keys(rng, 1, 1 << 19))
+            run.submit(config(k), beats, note="projection over every word")
+        else:
+            keys = [[0] + rng.sample(range(1, NODES), 7)]
+            beats = weight_beats(rng, k, MODE_ATTENTION, keys)
+            run.submit(config(k, parents=random_parents(rng)), beats, note="tree attention over every word")
+        run.wait_idle()
+    run.read(PASS_COUNT)
+    run.end()
+    return run
+
+
+def reset_outputs():
+    run = Run("reset_outputs", 14)
+    rng = run.rng
+    set_policies(run)
+    k = 256
+    run.load(load_beats(rng, all_words(k)), "full load")
+
+    def reload():
+        run.load(load_beats(rng, [(rng.randrange(8), rng.randrange(k // 16))]), "one-word load")
+
+    for cycles, delay in ((2, 150), (3, 420), (4, 200), (5, 700), (6, 260)):
+        # Reset while a projection pass's results are held, its weights still offered
+        run.policy(PORT_RESULT, NEVER)
+        beats = weight_beats(rng, k, MODE_PROJECTION, random_keys(rng, 4, 1 << 19))
+        held = run.submit(config(k), beats, note="projection, results held")
+        run.wait_started(held)
+        run.wait_core(delay, "results wait")
+        run.core_reset(cycles, keep_weights=True, waiting=RESULT_WAITING)
+        run.policy(PORT_RESULT, ALWAYS)
+        reload()
+
+        # Reset while an LM head record is held
+        run.policy(PORT_ACCEPT, NEVER)
+        beats = weight_beats(rng, k, MODE_LM_HEAD, random_keys(rng, 2, 1 << 20))
+        setting = lm_config(run, k, KEY_NONE, beats, random_parents(rng), set(rng.sample(range(1, NODES), 6)))
+        lm = run.submit(setting, beats, note="LM head, record held")
+        run.wait_ended(lm)
+        run.wait_core(60, "the record waits")
+        run.core_reset(cycles, waiting=RECORD_WAITING)
+        run.policy(PORT_ACCEPT, ALWAYS)
+        reload()
+
+        # Reset while an LM head pass's results are held
+        run.policy(PORT_RESULT, NEVER)
+        beats = weight_beats(rng, k, MODE_LM_HEAD, random_keys(rng, 1, 1 << 20))
+        lm = run.submit(lm_config(run, k, KEY_NONE, beats, chain(), {1, 2}), beats, note="LM head, results held")
+        run.wait_ended(lm)
+        run.wait_core(30, "the results wait")
+        run.core_reset(cycles, waiting=RESULT_WAITING)
+        run.policy(PORT_RESULT, ALWAYS)
+        reload()
+
+    # Run a whole pass after the resets
+    beats = weight_beats(rng, k, MODE_LM_HEAD, random_keys(rng, 2, 1 << 20))
+    run.submit(lm_config(run, k, KEY_NONE, beats, bushy(), {3, 9}), beats, note="LM head after the resets")
+    run.wait_idle()
+    run.read(PASS_COUNT)
+    run.end()
+    return run
+
+
 def apb_reset():
     run = Run("apb_reset", 10)
     rng = run.rng
@@ -1168,6 +1285,71 @@ def race(run, k, delay):
     run.command(OP_WAIT_IDLE, run.timeout(idle=True), note="wait until every transfer is checked")
 
 
+def spec_record(bonus, depth, deepest, path, accepted):
+    """A record put together field by field, as the interface guide lays it out."""
+    record = bonus | (depth << 20) | (deepest << 25)
+    record |= sum(1 << node for node in path) << 32
+    record |= sum(1 << node for node in accepted) << 64
+    return record
+
+
+def expect_record(run, setting, beats, expected, note):
+    """Offer an LM head pass whose record is known beforehand, and hold the model to it."""
+    record = run.preview(setting, beats).record
+    if record != expected:
+        raise ValueError(f"{run.name}: {note}: the model gives record {record:024x}, expected {expected:024x}")
+    run.submit(setting, beats, note=note)
+
+
+def scored_pass(run, k, key_limit, keys, table):
+    """An LM head pass over unit vectors; each row of table is a node's parent, draft kind, best output and the
+    pad output above it."""
+    rng = run.rng
+    outputs = [key for block in keys for key in block]
+    winners = [winner for _, _, winner, _ in table]
+    pads = [pad for _, _, _, pad in table]
+
+    # Score the best output 100, the pad above it 120, the rest at most 90
+    def row(block, output):
+        index = 8 * block + output
+        weights = []
+        for node in range(NODES):
+            if winners[node] == index:
+                weights.append(100)
+            elif pads[node] == index:
+                weights.append(120)
+            else:
+                weights.append(rng.randint(-128, 90))
+        return weights
+
+    beats = weight_beats(rng, k, MODE_LM_HEAD, keys, row)
+    parents = [parent or 0 for parent, _, _, _ in table]
+    setting = config(k, key_limit, NODES, parents)
+
+    # Check the chosen outputs
+    argmax_keys = [key for _, key in run.preview(setting, beats).argmax]
+    for node in range(NODES):
+        if argmax_keys[node] != outputs[winners[node]]:
+            raise ValueError(f"{run.name}: node {node} has argmax {argmax_keys[node]:05x}, "
+                             f"not output {winners[node]}")
+        if pads[node] is not None and outputs[pads[node]] < key_limit:
+            raise ValueError(f"{run.name}: output {pads[node]} above node {node} is not a pad")
+
+    # Draw the draft tokens
+    drafts = [0]
+    for parent, kind, _, _ in table[1:]:
+        if kind == "match":
+            drafts.append(argmax_keys[parent])
+        elif kind == "pad":
+            drafts.append(outputs[pads[parent]])
+        elif kind == "none":
+            drafts.append(KEY_NONE)
+        else:
+            drafts.append(argmax_keys[parent] ^ (1 << rng.randrange(20)))
+    setting.draft = drafts
+    return setting, beats
+
+
 def tree():
     run = Run("tree", 11)
     rng = run.rng
@@ -1221,6 +1403,79 @@ def tree():
     parents = [0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7]
     run.submit(config(k, 13, 9, parents), weight_beats(rng, k, MODE_ATTENTION, keys),
                note="tree attention, binary tree")
+
+    # Offer only pads against draft tokens 0xFFFFF, which accepts the root alone
+    root_alone = spec_record(KEY_NONE, 0, 0, {0}, {0})
+    drafts = [0, KEY_NONE, KEY_NONE]
+    beats = weight_beats(rng, k, MODE_LM_HEAD, random_keys(rng, 1, 1 << 20))
+    expect_record(run, config(k, 0, 3, [0, 0, 1], drafts), beats, root_alone,
+                  "LM head, KEY_LIMIT 0, draft tokens 0xFFFFF")
+    keys = random_keys(rng, 2, 1 << 20, 0x40000)
+    keys[0][0] = 0x40000
+    keys[1][5] = KEY_NONE
+    beats = weight_beats(rng, k, MODE_LM_HEAD, keys)
+    expect_record(run, config(k, 0x40000, 3, [0, 0, 1], drafts), beats, root_alone,
+                  "LM head, every key a pad, draft tokens 0xFFFFF")
+    keys = random_keys(rng, 1, 1 << 20, 1)
+    keys[0][3] = 1
+    beats = weight_beats(rng, k, MODE_LM_HEAD, keys)
+    expect_record(run, config(k, 1, 16, chain(), [0] + [KEY_NONE] * 15), beats, root_alone,
+                  "LM head, every key a pad, chain of draft tokens 0xFFFFF")
+    run.wait_idle()
+
+    # Load unit vectors, so that output o scores node n with its weight n
+    k = 16
+    run.load(load_beats(rng, all_words(k), lambda node, index: 1 if index == node else 0), "unit vectors")
+
+    # Mix keys and pads at KEY_LIMIT 0x80000
+    keys = [[0x7FFFF, 0x80000, 0x00000, 0xFFFFF, 0x00311, 0xFFFFE, 0x4A2C7, 0x80001],
+            [0x00020, 0xFFFFF, 0x6D0B4, 0x9C3A1, 0x00001, 0x80000, 0x1F2E3, 0xFFFFF]]
+    table = [
+        (None, None, 0, 3),
+        (0, "match", 2, 1),
+        (0, "none", 6, None),
+        (1, "match", 4, 9),
+        (1, "pad", 8, None),
+        (3, "match", 10, 15),
+        (3, "none", 12, None),
+        (5, "match", 12, None),
+        (5, "match", 14, 5),
+        (2, "match", 0, None),
+        (8, "none", 2, None),
+        (7, "miss", 4, None),
+        (8, "match", 0, 13),
+        (12, "pad", 6, None),
+        (12, "none", 8, None),
+        (0, "match", 10, None),
+    ]
+    setting, beats = scored_pass(run, k, 0x80000, keys, table)
+    expected = spec_record(0x7FFFF, 5, 12, {0, 1, 3, 5, 8, 12}, {0, 1, 3, 5, 7, 8, 12, 15})
+    expect_record(run, setting, beats, expected, "LM head, pads and keys mixed, KEY_LIMIT 0x80000")
+
+    # Mix keys and pads at KEY_LIMIT 0xFFFFF
+    keys = [[0xFFFFE, 0xFFFFF, 0x00007, 0x3C5A9, 0xFFFFF, 0x00000, 0xFFFFD, 0xFFFFF],
+            [0x12345, 0xFFFFF, 0xFFFFE, 0x0F0F0, 0xFFFFF, 0x7FFFF, 0x00002, 0xFFFFF]]
+    table = [
+        (None, None, 0, 1),
+        (0, "match", 10, 4),
+        (0, "none", 3, None),
+        (1, "match", 6, 7),
+        (1, "none", 2, None),
+        (3, "match", 5, None),
+        (3, "none", 8, None),
+        (5, "match", 13, 9),
+        (5, "miss", 11, None),
+        (7, "match", 0, None),
+        (9, "match", 0, 15),
+        (10, "none", 14, None),
+        (2, "match", 2, None),
+        (0, "miss", 3, None),
+        (6, "match", 5, None),
+        (9, "none", 8, 12),
+    ]
+    setting, beats = scored_pass(run, k, KEY_NONE, keys, table)
+    expected = spec_record(0xFFFFE, 6, 10, {0, 1, 3, 5, 7, 9, 10}, {0, 1, 3, 5, 7, 9, 10})
+    expect_record(run, setting, beats, expected, "LM head, pads and keys mixed, KEY_LIMIT 0xFFFFF")
     run.end()
     return run
 
@@ -1261,7 +1516,7 @@ def random_run():
 
 
 RUNS = [workload, edges, rate, backpressure, arbitration, commit, small_k, lm_queue, core_reset, apb_reset,
-        tree, random_run]
+        tree, random_run, load_reset, reset_outputs]
 
 
 def main():

@@ -274,7 +274,10 @@ def accept_record(config, argmax_keys):
     accepted[0] = True
     for node in range(1, config.node_count):
         parent = config.parent[node]
-        if accepted[parent] and config.draft[node] == argmax_keys[parent]:
+
+        # Verify no draft token, 0xFFFFF included, against a parent that saw only pads
+        verified = argmax_keys[parent] != KEY_NONE
+        if accepted[parent] and verified and config.draft[node] == argmax_keys[parent]:
             accepted[node] = True
             depth[node] = depth[parent] + 1
 

@@ -51,7 +51,17 @@ module svb #(
     // Resets
     logic chain_reset;
     logic core_reset;
+    logic port_reset;
     logic apb_reset;
+
+    // Stream handshakes inside the reset gating at the ports
+    logic weight_ready;
+    logic act_ready;
+    logic result_valid;
+    logic result_ready;
+    logic record_valid;
+    logic record_ready;
+    logic streams_open;
 
     // Configuration and status
     logic         commit;
@@ -161,8 +171,23 @@ module svb #(
         .scan_mode   (scan_mode),
         .chain_reset (chain_reset),
         .core_reset  (core_reset),
+        .port_reset  (port_reset),
         .apb_reset   (apb_reset)
     );
+
+    // Gate the stream handshakes with the resets
+    // The units' handshake registers clear only when the synchronised reset
+    // acts, at the third core_clk edge after core_rst_n falls. A ready is
+    // therefore forced low from that edge, and a valid from the fall itself,
+    // with the inner ready gated alike so that the collector and the accept
+    // unit count a transfer exactly when the sink sees one.
+    assign streams_open = core_rst_n & ~port_reset;
+    assign weight_tready = weight_ready & ~port_reset;
+    assign act_tready = act_ready & ~port_reset;
+    assign res_tvalid = result_valid & streams_open;
+    assign result_ready = res_tready & streams_open;
+    assign accept_valid = record_valid & streams_open;
+    assign record_ready = accept_ready & streams_open;
 
     // APB registers and the configuration crossing
     svb_apb #(
@@ -228,12 +253,12 @@ module svb #(
         .chain_reset         (chain_reset),
         .scan_en             (scan_en),
         .weight_tvalid       (weight_tvalid),
-        .weight_tready       (weight_tready),
+        .weight_tready       (weight_ready),
         .weight_tdata        (weight_tdata),
         .weight_tuser        (weight_tuser),
         .weight_tlast        (weight_tlast),
         .act_tvalid          (act_tvalid),
-        .act_tready          (act_tready),
+        .act_tready          (act_ready),
         .banks_valid         (banks_valid),
         .load_done           (load_done),
         .commit_pending      (core_commit_pending),
@@ -640,8 +665,8 @@ module svb #(
         .record_mode   (record_mode),
         .record_pad    (record_pad),
         .record_last   (record_last),
-        .res_tvalid    (res_tvalid),
-        .res_tready    (res_tready),
+        .res_tvalid    (result_valid),
+        .res_tready    (result_ready),
         .res_tdata     (res_tdata),
         .res_tuser     (res_tuser),
         .res_tlast     (res_tlast)
@@ -661,14 +686,14 @@ module svb #(
         .published_parent     (accept_parent),
         .published_draft      (published_draft),
         .lm_end               (lm_end),
-        .res_tvalid           (res_tvalid),
-        .res_tready           (res_tready),
+        .res_tvalid           (result_valid),
+        .res_tready           (result_ready),
         .res_mode             (res_tuser[1:0]),
         .res_tlast            (res_tlast),
         .res_key              (res_tdata[51:32]),
         .idle                 (accept_idle),
-        .accept_valid         (accept_valid),
-        .accept_ready         (accept_ready),
+        .accept_valid         (record_valid),
+        .accept_ready         (record_ready),
         .accept_data          (accept_data)
     );
 

@@ -24,6 +24,7 @@ module svb_accept (
 );
 
     localparam logic [1:0] LM_HEAD = 2'd2;
+    localparam logic [19:0] NO_KEY = 20'hFFFFF;
 
     typedef enum logic [2:0] {
         WAIT,
@@ -40,6 +41,7 @@ module svb_accept (
     logic [19:0] draft [1:15];
     logic [3:0]  parent [16];
     logic [19:0] argmax [16];
+    logic [15:0] keyed;
     logic        beat;
     logic [3:0]  node;
     logic [15:1] accepted_walk;
@@ -74,15 +76,21 @@ module svb_accept (
     // Keep the argmax key of each node as its result beat is transferred
     assign beat = res_tvalid & res_tready & (res_mode == LM_HEAD);
 
+    // Note beside it whether any output was below KEY_LIMIT, so that the walk
+    // compares one bit instead of the whole key index
     always_ff @(posedge clock) begin
         if (beat) begin
             argmax[node] <= res_key;
+            keyed[node] <= res_key != NO_KEY;
         end
     end
 
     // Walk the nodes in order; a parent always has a lower index
+    // A parent whose outputs were all pads keeps NO_KEY as its argmax, and
+    // no draft token is taken as verified against it.
     assign step_parent = parent[node];
     assign step_accepted = ({1'b0, node} < node_count) & accepted[step_parent]
+                         & keyed[step_parent]
                          & (draft[node] == argmax[step_parent]);
     assign step_depth = depth[step_parent] + 4'd1;
     assign deeper = (state == WALK) & step_accepted & (step_depth > best_depth);

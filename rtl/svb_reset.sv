@@ -8,6 +8,7 @@ module svb_reset (
     input  logic scan_mode,
     output logic chain_reset,
     output logic core_reset,
+    output logic port_reset,
     output logic apb_reset
 );
 
@@ -48,5 +49,9 @@ module svb_reset (
     assign chain_reset = scan_mode ? ~core_rst_n : core_sync_reset | (release_count < 5'(STRETCH));
     assign core_reset = scan_mode ? ~core_rst_n : core_sync_reset | (release_count < 5'(RELEASE));
     assign apb_reset = scan_mode ? ~apb_rst_n : ~apb_rst_n_sync;
+
+    // Hold the stream readies low from the first edge at which the core units
+    // are reset. The units' own ready registers clear only at that edge.
+    assign port_reset = scan_mode ? ~core_rst_n : core_sync_reset;
 
 endmodule

@@ -14,6 +14,7 @@ fail_now() {
 
 usage() {
     echo "usage: scripts/flat_timing.sh --top-netlist FILE --top-spef FILE --tile-netlist FILE --tile-spef FILE --out DIR [--threads N] [--cpus LIST] [--timeout SECONDS]"
+    echo "       with --judge-only, the sessions already in DIR are judged again and no sta runs"
     fail_now "$1"
 }
 
@@ -26,7 +27,13 @@ out=
 threads=4
 cpus=11-14
 time_limit=1800
+judge_only=0
 while [ $# -gt 0 ]; do
+    if [ "$1" = --judge-only ]; then
+        judge_only=1
+        shift
+        continue
+    fi
     [ $# -ge 2 ] || usage "$1 needs a value"
     case $1 in
         --top-netlist) top_netlist=$2 ;;
@@ -64,9 +71,11 @@ tile_spef=$(realpath "$tile_spef")
 mkdir -p "$out" || fail_now "cannot create $out"
 out=$(realpath "$out")
 sessions="slow_func fast_func slow_shift fast_shift"
-for session in $sessions; do
-    rm -rf "${out:?}/$session"
-done
+if [ "$judge_only" = 0 ]; then
+    for session in $sessions; do
+        rm -rf "${out:?}/$session"
+    done
+fi
 rm -f "$out/summary.csv"
 
 # Take one copy of the SDC for every session
@@ -105,7 +114,9 @@ trap stop_sessions INT TERM
 # Run both corners side by side, one mode after the other
 echo "flat_timing: top $top_netlist with $top_spef"
 echo "flat_timing: tile $tile_netlist with $tile_spef in each copy"
+[ "$judge_only" = 1 ] && echo "flat_timing: judging the sessions in $out again, no sta run"
 for mode in func shift; do
+    [ "$judge_only" = 1 ] && break
     if [ "$threads" -ge 2 ]; then
         echo "flat_timing: $mode mode, both corners side by side on $((threads / 2)) threads each, cores $cpus"
         run_session slow "$mode" $((threads / 2)) &
@@ -173,9 +184,9 @@ expected() {
 }
 
 # Judge every figure against its limit
-# Slack must not be negative, and no group may be empty. The skew limits
-# bind at the slow corner, and a tile's mean arrival more than 20 ps from
-# the top's is a warning.
+# Slack must not be negative, no group may be empty, and the skew limits
+# bind at both corners. A tile's mean arrival more than 20 ps from the
+# top's is a warning.
 echo "corner,mode,kind,item,value,limit,result" > "$out/summary.csv"
 for session in $sessions; do
     corner=${session%_*}
@@ -213,7 +224,7 @@ for session in $sessions; do
         $1 ~ /^group_endpoints_/ { verdict(1, $3 < 1 ? "fail" : "pass"); next }
         $1 == "skew" && ($2 == "block" || $2 ~ /^u_tile_/) {
             limit = ($2 == "block") ? 100 : 80
-            verdict(limit, $3 <= limit ? "pass" : (corner == "slow" ? "fail" : "warn"))
+            verdict(limit, $3 <= limit ? "pass" : "fail")
             next
         }
         $1 == "offset" { verdict(20, ($3 <= 20 && $3 >= -20) ? "pass" : "warn"); next }

@@ -47,8 +47,18 @@ module svb_tb;
     localparam int MODE_LM_HEAD = 2;
     localparam logic [11:0] COMMIT_ADDRESS = 12'h010;
 
+    // CORE_RESET flags and what must be waiting when core_rst_n falls
+    localparam int KEEP_LOAD = 1;
+    localparam int KEEP_WEIGHTS = 2;
+    localparam int RESULT_WAITING = 1;
+    localparam int RECORD_WAITING = 2;
+
+    localparam int POLICY_ALWAYS = 0;
+
     // Reset timing at the ports, counted in core_clk edges
-    localparam int QUIET_FROM = 4;
+    // The synchronised reset acts at the third edge after core_rst_n falls, so
+    // a load or weight beat transferred at the first two is still taken.
+    localparam int QUIET_FROM = 3;
     localparam int QUIET_AFTER_RISE = 24;
     localparam int ACT_READY_BY = 33;
 
@@ -56,6 +66,7 @@ module svb_tb;
     localparam int IDLE_AFTER_FINAL = 40;
 
     localparam int DRAIN_CYCLES = 200;
+    localparam longint WATCHDOG_CYCLES = 200000;
     localparam int INITIAL_CORE_RESET = 106;
     localparam int INITIAL_APB_RESET = 10;
 
@@ -105,6 +116,10 @@ module svb_tb;
     logic [155:0] weight_word;
     logic [271:0] act_word;
     logic core_hold;
+    logic act_hold;
+    logic weight_hold;
+    bit act_kept = 1'b0;
+    bit weights_kept = 1'b0;
 
     assign weight_tlast = weight_word[152];
     assign weight_tuser = weight_word[149:128];
@@ -113,6 +128,8 @@ module svb_tb;
     assign act_tuser = act_word[266:256];
     assign act_tdata = act_word[255:0];
     assign core_hold = core_reset_left > 0 || !core_rst_n;
+    assign act_hold = core_hold && !act_kept;
+    assign weight_hold = core_hold && !weights_kept;
 
     svb dut (
         .core_clk      (core_clk),
@@ -153,7 +170,7 @@ module svb_tb;
 
     svb_tb_source #(.WIDTH(156), .SEED(32'h1234_5678)) u_weight (
         .clock (core_clk),
-        .hold  (core_hold),
+        .hold  (weight_hold),
         .valid (weight_tvalid),
         .ready (weight_tready),
         .data  (weight_word)
@@ -161,7 +178,7 @@ module svb_tb;
 
     svb_tb_source #(.WIDTH(272), .SEED(32'h0BAD_F00D)) u_act (
         .clock (core_clk),
-        .hold  (core_hold),
+        .hold  (act_hold),
         .valid (act_tvalid),
         .ready (act_tready),
         .data  (act_word)
@@ -220,7 +237,7 @@ module svb_tb;
 
     // Block state as seen at the ports
     longint cycle = 0;
-    longint watchdog_cycles = 200000;
+    longint watchdog_cycles = WATCHDOG_CYCLES;
     bit judging = 1'b0;
     bit window = 1'b0;
     int low_edges = 0;
@@ -244,6 +261,16 @@ module svb_tb;
     int results_checked = 0;
     int records_checked = 0;
     int apb_accesses = 0;
+
+    // What the last core reset found at the ports
+    bit reset_found_result = 1'b0;
+    bit reset_found_record = 1'b0;
+    bit reset_found_load = 1'b0;
+    bit reset_found_weights = 1'b0;
+    bit reset_found_weight_ready = 1'b0;
+    bit reset_found_act_ready = 1'b0;
+    int reset_load_beats = 0;
+    int reset_weight_beats = 0;
 
     // Previous samples for the stability checks
     bit last_res_stalled = 1'b0;
@@ -320,6 +347,14 @@ module svb_tb;
                 low_edges = 0;
                 rise_edges = 0;
                 act_ready_seen = 1'b0;
+                reset_found_result = last_res_stalled;
+                reset_found_record = last_accept_stalled;
+                reset_found_load = act_tvalid;
+                reset_found_weights = weight_tvalid;
+                reset_found_weight_ready = weight_tready;
+                reset_found_act_ready = act_tready;
+                reset_load_beats = 0;
+                reset_weight_beats = 0;
             end
             low_edges++;
         end else if (window) begin
@@ -328,6 +363,10 @@ module svb_tb;
         end
 
         weight_taken = weight_tvalid && weight_tready;
+        if (window && low_edges < QUIET_FROM) begin
+            reset_load_beats += int'(act_tvalid && act_tready);
+            reset_weight_beats += int'(weight_taken);
+        end
         if (judging) begin
             check_reset_outputs();
             check_readies_after_final();
@@ -340,9 +379,14 @@ module svb_tb;
         end
 
         // Check what the reset let through, then drop the rest
-        if (window && low_edges == QUIET_FROM - 1) begin
+        // A weight source kept through the reset is dropped with the pass.
+        if (window && low_edges == QUIET_FROM) begin
             flush_core();
             judging = 1'b1;
+            if (weights_kept) begin
+                u_weight.flush();
+                weights_kept = 1'b0;
+            end
         end
         if (window && rise_edges == ACT_READY_BY) begin
             window = 1'b0;
@@ -355,14 +399,23 @@ module svb_tb;
     end
 
     function automatic void check_reset_outputs();
+        bit quiet;
+        string when;
         if (!window) begin
             return;
         end
-        if (low_edges >= QUIET_FROM && rise_edges <= QUIET_AFTER_RISE) begin
-            if (weight_tready || act_tready || res_tvalid || accept_valid) begin
-                fail($sformatf("core reset: weight_tready %b act_tready %b res_tvalid %b accept_valid %b, %s",
-                               weight_tready, act_tready, res_tvalid, accept_valid, "all must be low"));
-            end
+        quiet = low_edges >= QUIET_FROM && rise_edges <= QUIET_AFTER_RISE;
+        when = rise_edges > 0 ? $sformatf("edge %0d after core_rst_n fell, %0d after it rose", low_edges, rise_edges)
+                              : $sformatf("edge %0d after core_rst_n fell, core_rst_n low", low_edges);
+
+        // Valids fall with core_rst_n, readies once the reset acts
+        if ((quiet || !core_rst_n) && (res_tvalid || accept_valid)) begin
+            fail($sformatf("core reset: res_tvalid %b accept_valid %b at %s, both must be low", res_tvalid,
+                           accept_valid, when));
+        end
+        if (quiet && (weight_tready || act_tready)) begin
+            fail($sformatf("core reset: weight_tready %b act_tready %b at %s, both must be low", weight_tready,
+                           act_tready, when));
         end
         if (rise_edges > QUIET_AFTER_RISE && act_tready) begin
             act_ready_seen = 1'b1;
@@ -568,8 +621,9 @@ module svb_tb;
         end
     endfunction
 
+    // A valid may fall while core_rst_n is low and at the edge at which the reset acts
     function automatic void check_stability();
-        if (window) begin
+        if (!core_rst_n || (window && low_edges == QUIET_FROM)) begin
             return;
         end
         if (last_res_stalled && (!res_tvalid || {res_tlast, res_tuser, res_tdata} !== last_res_word)) begin
@@ -731,16 +785,77 @@ module svb_tb;
         end
     endtask
 
-    task automatic core_reset(input int cycles);
+    task automatic core_reset(input int cycles, input int flags, input int waiting);
         int flushes = core_flushes;
+        string kept = "";
         align_core();
-        u_weight.flush();
-        u_act.flush();
+        act_kept = (flags & KEEP_LOAD) != 0;
+        weights_kept = (flags & KEEP_WEIGHTS) != 0;
+        if (act_kept) begin
+            kept = ", load source kept";
+        end else begin
+            u_act.flush();
+        end
+        if (weights_kept) begin
+            kept = {kept, ", weight source kept until the reset acts"};
+        end else begin
+            u_weight.flush();
+        end
         core_reset_left = cycles;
-        $display("[%t] core reset for %0d cycles", $realtime, cycles);
+        $display("[%t] core reset for %0d cycles%s", $realtime, cycles, kept);
         while (core_flushes == flushes || core_reset_left > 0 || !core_rst_n) begin
             core_cycles(1);
         end
+
+        // Check that the reset found what the script set up
+        if ((waiting & RESULT_WAITING) != 0 && !reset_found_result) begin
+            fail("core reset: no result beat was waiting when core_rst_n fell");
+        end
+        if ((waiting & RECORD_WAITING) != 0 && !reset_found_record) begin
+            fail("core reset: no record was waiting when core_rst_n fell");
+        end
+        if (act_kept && !reset_found_load) begin
+            fail("core reset: no load beat was offered when core_rst_n fell");
+        end
+        if ((flags & KEEP_WEIGHTS) != 0 && !reset_found_weights) begin
+            fail("core reset: no weight beat was offered when core_rst_n fell");
+        end
+        $display("[%t] core_rst_n released; at the fall result waiting %b, record waiting %b", $realtime,
+                 reset_found_result, reset_found_record);
+        $display("[%t] readies at the fall: weight %b, act %b; taken before the reset acted: %0d load, %0d weight",
+                 $realtime, reset_found_weight_ready, reset_found_act_ready, reset_load_beats, reset_weight_beats);
+    endtask
+
+    // Reset both domains as at power-up and forget the last test
+    task automatic restart();
+        int flushes = core_flushes;
+        align_core();
+        act_kept = 1'b0;
+        weights_kept = 1'b0;
+        u_weight.flush();
+        u_act.flush();
+        for (int port = 0; port < 4; port++) begin
+            set_policy(port, POLICY_ALWAYS, 0, 0);
+        end
+        watchdog_cycles = cycle + WATCHDOG_CYCLES;
+        core_reset_left = INITIAL_CORE_RESET;
+        apb_reset_left = INITIAL_APB_RESET;
+        $display("[%t] core and APB reset before %s", $realtime, test);
+        while (core_flushes == flushes || core_reset_left > 0 || !core_rst_n || apb_reset_left > 0 || !apb_rst_n) begin
+            core_cycles(1);
+        end
+
+        entry_count = 0;
+        weight_head = 0;
+        result_head = 0;
+        record_head = 0;
+        commits_accepted = 0;
+        rate_beats = 0;
+        rate_cycles = 0;
+        passes_ended = 0;
+        results_checked = 0;
+        records_checked = 0;
+        apb_accesses = 0;
     endtask
 
     task automatic apb_reset(input int cycles);
@@ -798,16 +913,33 @@ module svb_tb;
         end
     endtask
 
-    task automatic load_cases();
+    // Split +test at commas into the tests that the run replays in turn
+    function automatic void split_tests(input string list, ref string names [$]);
+        int start = 0;
+        for (int index = 0; index <= list.len(); index++) begin
+            if (index == list.len() || list[index] == ",") begin
+                if (index == start) begin
+                    fail($sformatf("empty test name in +test=%s", list));
+                end
+                names.push_back(list.substr(start, index - 1));
+                start = index + 1;
+            end
+        end
+    endfunction
+
+    function automatic void find_cases(input string name);
         string files [6] = '{"script", "passes", "weights", "loads", "results", "records"};
         foreach (files[index]) begin
-            string path = {"tests/cases/", test, "/", files[index], ".hex"};
+            string path = {"tests/cases/", name, "/", files[index], ".hex"};
             int descriptor = $fopen(path, "r");
             if (descriptor == 0) begin
                 fail($sformatf("cannot open %s", path));
             end
             $fclose(descriptor);
         end
+    endfunction
+
+    task automatic load_cases();
         $readmemh({"tests/cases/", test, "/script.hex"}, script_words);
         $readmemh({"tests/cases/", test, "/passes.hex"}, pass_words);
         $readmemh({"tests/cases/", test, "/weights.hex"}, weight_beats);
@@ -816,30 +948,14 @@ module svb_tb;
         $readmemh({"tests/cases/", test, "/records.hex"}, records);
     endtask
 
-    initial begin : interpreter
-        int pc;
+    // Replay the script of one test up to its END
+    task automatic replay();
+        int pc = 0;
         int op;
         int a;
         int b;
         int c;
         int d;
-        pc = 0;
-        if (!$value$plusargs("test=%s", test)) begin
-            fail("no +test=<run> given");
-        end
-        void'($value$plusargs("seed=%d", seed));
-        $timeformat(-9, 1, " ns", 12);
-        $display("run %s, seed %0d", test, seed);
-        load_cases();
-        u_weight.u_stall.seed(seed);
-        u_act.u_stall.seed(seed);
-        u_result.u_stall.seed(seed);
-        u_accept.u_stall.seed(seed);
-
-        // Let both resets act and release
-        wait (core_rst_n && apb_rst_n);
-        core_cycles(ACT_READY_BY + 4);
-
         forever begin
             op = int'(script_words[5 * pc]);
             a = int'(script_words[5 * pc + 1]);
@@ -859,8 +975,7 @@ module svb_tb;
                     end
                     $display("%0d passes, %0d result beats, %0d records, %0d APB accesses, %0d cycles",
                              passes_ended, results_checked, records_checked, apb_accesses, cycle);
-                    $display("BENCH PASS");
-                    $finish;
+                    return;
                 end
                 OP_WATCHDOG: watchdog_cycles = cycle + a;
                 OP_POLICY: begin
@@ -891,7 +1006,7 @@ module svb_tb;
                 OP_WAIT_ENDED: wait_for($sformatf("for pass %0d to end", a), b, a, op);
                 OP_WAIT_IDLE: wait_for("for every transfer", a, 0, op);
                 OP_WAIT_LOADED: wait_for("for the load", a, 0, op);
-                OP_CORE_RESET: core_reset(a);
+                OP_CORE_RESET: core_reset(a, b, c);
                 OP_APB_RESET: apb_reset(a);
                 OP_RATE_CLEAR: begin
                     rate_beats = 0;
@@ -907,6 +1022,43 @@ module svb_tb;
                 default: fail($sformatf("unknown script command %h", op));
             endcase
         end
+    endtask
+
+    initial begin : interpreter
+        string list;
+        string tests [$];
+        if (!$value$plusargs("test=%s", list)) begin
+            fail("no +test=<run> given");
+        end
+        void'($value$plusargs("seed=%d", seed));
+        $timeformat(-9, 1, " ns", 12);
+        test = list;
+        split_tests(list, tests);
+        foreach (tests[index]) begin
+            find_cases(tests[index]);
+        end
+
+        // Let both resets act and release
+        wait (core_rst_n && apb_rst_n);
+        core_cycles(ACT_READY_BY + 4);
+
+        // Replay each test from a fresh reset, with its own stall patterns
+        foreach (tests[index]) begin
+            test = tests[index];
+            if (index > 0) begin
+                restart();
+                core_cycles(ACT_READY_BY + 4);
+            end
+            $display("run %s, seed %0d", test, seed);
+            load_cases();
+            u_weight.u_stall.seed(seed);
+            u_act.u_stall.seed(seed);
+            u_result.u_stall.seed(seed);
+            u_accept.u_stall.seed(seed);
+            replay();
+        end
+        $display("BENCH PASS");
+        $finish;
     end
 
 endmodule

@@ -909,7 +909,13 @@ for {set round 0} {$round < 4 && $hold < 0} {incr round} {
     # The input ports' hold against registers up to 60 ps after the mean
     # takes over 7,000 buffers, more than the default fifth of the cells.
     # A delay cell on a long wire becomes a BUFx2, and the loop goes on.
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+    # Stop the loop on RSZ-3009, which hold repair can raise on a driver it
+    # finds no loads for, and leave what is left to the later stages' repair.
+    # An early run on the placed tile's views met it at a tile's scan output.
+    if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
+        puts "cts: hold repair stopped: $message"
+        break
+    }
     set swapped [strengthen_delay_cells 100]
     set previous $hold
     set hold [worst_hold]

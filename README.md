@@ -15,66 +15,38 @@ a hardened tile `svb_tile`, each with two node rows, and eight
 ## Status
 
 **Release 1.0 is commit 549dd4a, and it is the latest release.** Release
-1.1 changes one rule of the accept-prefix unit as an ECO on release 1.0's
-routed top (below). Its ECO was built and run through its own sign-off in
-run eco1-route-1, which fails, chiefly on setup at SS in the new logic
-(-65.0 ps), and the `make signoff` run from a clean checkout that would
-release it has not been run, so there is no release 1.1 yet.
+1.1 is being built and is not released yet (below).
 
 ### Release 1.1 (not yet released)
 
-In 1.1 a node is accepted only if its parent had an output below
-KEY_LIMIT, that is, the parent's argmax is not `0xFFFFF` (interface guide,
-Accepted-path record). The frozen RTL, constraints and flow stay as release
-1.0 has them, so `make` still builds release 1.0's databases and signs them
-off with release 1.0's configurations. The RTL, model and testbench changes
-are patches in `eco/svb_eco1`, which `make eco-sources` applies to a copy in
-`build/svb_eco1/src`. The ECO (`flow/svb_eco1`, `flow/eco.mk`) synthesises
-the patched top with release 1.0's settings, proves in the RTL that only
-`step_accepted` changes (so 27 registers need new inputs), finds each net of
-their new cones in release 1.0's layout by its function over random cycles
-(`flow/svb_eco1/patch.py`), copies only what the layout lacks, sweeps the
-cells left without loads, proves the patched netlist equal to the patched
-synthesis with sign-off's equivalence check, places the new cells with every
-start cell held, repairs and routes the touched nets, repairs again on the
-extracted wires, fills and writes the final database. The ECO's sign-off
-configuration is `signoff/svb_eco1.toml`, with release 1.0's locked limits,
-a `[frozen]` table against release 1.0's final top and its own targets. The
-tile is not touched.
+Release 1.1 changes two behaviours of release 1.0, and the top is placed,
+clocked and routed again from its changed RTL by the same flow. The tile's
+RTL, constraints and flow are unchanged, so its databases repeat release
+1.0's.
 
-Figures of run eco1-route-1 (record in `runs/eco1-route-1.rst`), in the
-working build folder, which held release 1.0's databases of
-make-signoff-6; its stages ran from commits 9393373 (patch), f0a7ba1
-(patch stage) and 9ec8d7b (routed repair), and its sign-off from 01cd240:
+- A node is accepted only if its parent had an output below KEY_LIMIT, that
+  is, the parent's argmax is not `0xFFFFF` (interface guide, Accepted-path
+  record). The accept unit keeps a flag beside each argmax for it.
+- At a core reset, `weight_tready` and `act_tready` are low from the edge at
+  which the reset acts, and `res_tvalid` and `accept_valid` are gated by
+  `core_rst_n` itself, with the collector and the accept unit behind the
+  same gate (interface guide, Resets). In release 1.0 all four kept their
+  register values for the first three edges, so a load word taken at the
+  third edge was lost and the valids were high while `core_rst_n` was low.
+- Sign-off: the waiver of the PASS_COUNT crossing names the Gray register
+  alone and says what a core reset does to a read, and flat timing fails on
+  either skew limit at both corners (`scripts/flat_timing.sh`).
 
-| figure | release 1.0 (make-signoff-6) | release 1.1's ECO (eco1-route-1) |
-|---|---|---|
-| sign-off | SIGNOFF PASS svb, 30 passed | SIGNOFF FAIL svb_eco1, 26 passed; failed: slack, electrical, frozen, goals (all listed in `signoff/pending`) |
-| patch | | 27 registers; 315 cells added (286 from the patched synthesis, 29 inverters) and 257 swept; the repairs added 44 more |
-| time | | synthesis 33 s, patch 20 s and its proof 26 s, patch stage 3,168 s, routed repair 2,723 s, GDS 12 s, sign-off 1,294 s |
-| frozen aspects | | ports, pins, pin order, outline and clock tree kept; placement: 0 start cells moved, place5241 removed (open) |
-| frozen figures | | 359 cells added, 258 removed, 46 resized, 0 moved, 20,718 nets rerouted |
-| setup at SS / TT / FF | +6.9 / +132.8 / +202.2 ps | -65.0 ps on 27 endpoints of the new cones (open) / +134.4 / +204.2 ps |
-| hold at FF / SS / TT | +4.3 / +18.1 / +13.7 ps | +5.0 / +18.4 / +14.2 ps |
-| slew pins over 320 ps | 0 | 1 (321.3 ps, open) |
-| port skew, clock slew | 24.2 ps, 36.8 ps | 24.6 ps, 35.4 ps |
-| routing, DRC, LVS | 0 markers, clean, clean | 0 markers, clean (sampled windows), clean |
-| equivalence, RTL | pass | equivalent to the patched synthesis; the netlist matches the patched RTL |
-| bench, gate simulation | 12 runs | 12 runs pass on the patched RTL, and all 24 gate-simulation items on the synthesis and the ECO's netlist |
-| coverage, mutants | 100% / 98.9%, 30 of 30 / 19 of 20 | 100% / 98.9%, 30 of 30 / 20 of 20 |
-| power at TT, static drop | 149.7 mW, 0.47% | 149.7 mW, 0.47% |
-| flat timing | pass | setup -65.0 ps at SS (the same paths), hold +5.0 ps at FF, skew 76.3 ps across the block |
-| own checks | pass | layout check, scan shift (40 chains, 32,906 flops), four-state reset and latency (7 cycles) pass |
+The bench's new runs `load_reset` and `reset_outputs` fail on release 1.0's
+RTL and pass on release 1.1's, and so do the `tree` run's LM head passes 10
+to 14 for the accept rule (`tests/cases/README.rst`).
 
-The new bench cases (five LM head passes of the `tree` run, the failing
-case among them) fail on release 1.0's RTL at pass 10 (record
-`0000000700000007042fffff`, nodes 1 and 2 accepted, against
-`0000000100000001000fffff`) and pass on the patched RTL and, through
-sign-off's gate simulation, on the ECO's netlist (`doc/verification.rst`,
-Release 1.1). The tile's surviving mutant 23 is proved to show at no port
-under the chain's input rules (`make tile-argmax-proof`, k-induction, 21.5
-minutes); the tile's design is unchanged and the mutant still counts as a
-survivor in its sign-off (29 of 30).
+Release 1.1 was first planned as an ECO on release 1.0's routed top. That
+ECO's flow (`eco/svb_eco1`, `flow/svb_eco1`, `flow/eco.mk`,
+`signoff/svb_eco1.toml`) runs at commit fc552a2, on release 1.0's RTL, and
+carries the accept rule alone. It stays in the tree outside the build and
+CI. Its one run, eco1-route-1 (`runs/eco1-route-1.rst`), missed setup at
+SS by 65.0 ps in the new logic and was not released.
 
 ### Release 1.0
 
@@ -144,8 +116,8 @@ mutants, both levels from synthesis to GDS with their whole sign-off
 (SIGNOFF PASS at every corner in both modes), flat timing of the assembled
 block, the layout, scan, reset and latency checks, and the hand-off views
 with the integration notes (`doc/integration.rst`). For release 1.1: the
-rule change with its tests, the ECO flow from the patched sources to the
-final database, and the ECO's sign-off run, whose misses are open below.
+RTL of both changes with their bench runs, the corrected interface guide,
+the crossing waiver and the skew verdict of flat timing.
 
 Open:
 
@@ -172,17 +144,12 @@ Open:
   tile's reset (`doc/verification.rst`). Sign-off still counts it as a
   survivor.
 - Release 1.1: the `make signoff` run from a clean checkout, its
-  `--release` run and the release commit are still to be made. Run
-  eco1-route-1 built and checked the ECO in the working build folder, so
-  its figures are not a release's.
-- Release 1.1's ECO misses setup at SS by 65.0 ps on 27 endpoints of the
-  new cones, because both of its repairs time the nets that they change on
-  placement estimates, which the route made about 70 ps slower each time.
-  It also leaves one slew pin 1.3 ps over its limit, and its routed repair
-  removed one start buffer (since stopped). Its target for rerouted nets
-  left out the neighbours that the router changes (20,718 against 1,200).
-- The ECO's patch stage and routed repair share their route and fill steps
-  as copied code.
+  `--release` runs and the release commit are still to be made.
+- Release 1.1's valids follow the asynchronous `core_rst_n` through logic
+  alone, so a fall close to a `core_clk` edge can reach the sink within its
+  setup window. The path is bounded at one `core_clk` period with the
+  sink's port budget (constraints, Resets), which is all that timing can
+  say about an asynchronous input.
 
 ## Using the repository
 
@@ -195,27 +162,24 @@ The test command is
 
     make ci
 
-which runs the source checks of both levels and of release 1.1's patched
-sources (lock, design, testbench, coverage and mutants), the tile flow
-through placement with its own checks, the four-state reset, latency and
-scan shift simulations of release 1.0's and 1.1's RTL, and the early
-sign-off checks of both levels. `make signoff` builds both levels of
-release 1.0 to GDS, then release 1.1's ECO on release 1.0's top, and runs
-`signoff` on the tile, on release 1.0's top and on the ECO's top, flat
-timing, the layout and scan checks of the routed tops, and the reset and
-latency simulations. `make views` gathers release 1.1's hand-off views in
-`build/handoff`. `make help` lists the stages. Build results go to
+which runs the source checks of both levels (lock, design, testbench,
+coverage and mutants), the tile flow through placement with its own
+checks, the four-state reset, latency and scan shift simulations, and the
+early sign-off checks of both levels. `make signoff` builds both levels to
+GDS and runs `signoff` on each, flat timing, the layout and scan checks of
+the routed levels, and the reset and latency simulations. `make views`
+gathers the hand-off views in `build/handoff`. `make help` lists the stages. Build results go to
 `build/`.
 
 | path | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`, `interface.rst`, `floorplan.rst`), review table, integration notes |
-| `rtl/` | SystemVerilog, one module per file (release 1.0, frozen) |
-| `eco/` | release 1.1's patches of the RTL, model, testbench and file list |
+| `rtl/` | SystemVerilog, one module per file |
+| `eco/` | patches of the ECO that was first planned for release 1.1 (runs at fc552a2, outside the build) |
 | `model/`, `tests/cases/` | reference model, case generator and the generated cases |
 | `tb/` | testbench |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | synthesis settings and the Tcl stages of each level, and release 1.1's ECO (`flow/svb_eco1`, `flow/eco.mk`) |
+| `flow/` | synthesis settings and the Tcl stages of each level; `flow/svb_eco1` and `flow/eco.mk` belong to the ECO at fc552a2 |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs and a record of each run that decided something |
