@@ -159,12 +159,13 @@ Release 1.1
 -----------
 
 Release 1.1 changes the accept rule (interface guide, Accepted-path record)
-as an ECO, so its testbench, model and cases are patches in
-``eco/svb_eco1`` that ``make eco-sources`` applies to a copy of the sources
-in ``build/svb_eco1/src``. The patched generator writes the cases there, and
-the patched bench reads them from the folder that the define ``SVB_CASES``
-names. The twelve runs are those of release 1.0, since the bench allows no
-more. The ``tree`` run gains five LM head passes:
+and the stream handshakes at a core reset (interface guide, Resets). The
+twelve bench entries of ``design.json`` are as many as the sign-off tool
+allows, so the entry of ``core_reset`` names three runs (``+test=core_reset,
+load_reset,reset_outputs``), which the bench plays in order with a core and
+an APB reset between them. Each can also be played alone.
+
+The ``tree`` run gains five LM head passes for the accept rule:
 
 .. list-table::
    :header-rows: 1
@@ -197,20 +198,47 @@ since every node sees every output and no sum reaches INT32 minimum, so the
 mixed passes 13 and 14 exercise the ordinary rule and behave alike in both
 releases. Under the 1.1 rule four earlier records change: ``edges`` pass 5
 (LM head with only pads), ``random`` passes 0 and 1, and the record that
-``apb_reset`` expects if its pass takes the new configuration.
+``apb_reset`` expects if its pass takes the new configuration. With these
+cases, release 1.0's ``rtl/svb_accept.sv`` fails ``tree`` at pass 10
+(expected ``0000000100000001000fffff``, seen ``0000000700000007042fffff``,
+nodes 1 and 2 accepted), and ``edges``, ``random`` and ``apb_reset`` fail
+for the same reason.
 
-With the patched bench and cases, release 1.0's ``rtl/svb_accept.sv`` fails
-``tree`` at pass 10 (expected ``0000000100000001000fffff``, seen
-``0000000700000007042fffff``, nodes 1 and 2 accepted), and so do passes 11
-and 12 once the earlier expectation is set to release 1.0's record, while
-passes 13 and 14 pass. ``edges``, ``random`` and ``apb_reset`` fail on
-release 1.0's RTL for the same reason. A flipped path bit in the record of
-pass 10 and a flipped bonus bit in that of pass 14 each made ``tree`` print
-``BENCH FAIL`` on the patched RTL.
+Two runs cover the core reset:
 
-In the ECO's sign-off (run eco1-route-1) every run passed on the patched
-RTL, on its synthesis and on the ECO's routed netlist, with 100% of lines
-and 98.9% of branches covered and 30 of 30 and 20 of 20 mutants caught.
+* ``load_reset`` cuts six reloads of 256 to 320 words with core resets of 2
+  to 6 cycles, 20 to 200 cycles in, from a load source that keeps its beat
+  through the reset. After each reload a one-block pass at K = 4,096 reads
+  every word against the model.
+* ``reset_outputs`` samples the four handshakes at every edge of fifteen
+  core resets, three at each length from 2 to 6 cycles, with a projection's
+  results, an LM head record or LM head results waiting, and fails unless
+  what it expects is waiting when ``core_rst_n`` falls.
+
+The reset monitor of every run now applies the 1.1 window: the valids low
+at every edge at which ``core_rst_n`` is low, and all four handshakes low
+from the third edge after the fall to the 24th after the rise. On release
+1.0's RTL (commit fc552a2) the new runs fail, each played alone:
+
+* ``load_reset``: ``core reset: weight_tready 0 act_tready 1 at edge 3 after
+  core_rst_n fell``. With the monitor switched off in a scratch copy, the
+  lost load word shows in the results (``pass 0 result beat 2: expected
+  ... 000653c3ffff6a77, seen ... 0005fcb4ffff466d``).
+* ``reset_outputs``: ``core reset: res_tvalid 1 accept_valid 0 at edge 1
+  after core_rst_n fell, core_rst_n low``.
+
+Hand mutants of the new gates in scratch copies: valids not gated by
+``core_rst_n``, either ready not gated, and a loader that gated its bank
+write with the reset were each caught. The gate on the inner readies of
+the collector and the accept unit was not caught: it matters only when the
+reset synchroniser takes the fall one edge late, which a zero-delay
+simulation never does. A scratch bench that forced the synchroniser's first
+flop to keep its 1 across the first edge, with a two-cycle reset and the
+sinks ready at the third edge, caught it (``reset_outputs: pass 15 result
+beat 0: expected ... fffe95c9fffef4a0, seen ... 000034f20000bf92``). That
+bench reaches inside the design, which sign-off's design check refuses and
+its mutant and gate simulations cannot build, so it is not part of the
+project, and the mutant of the inner gate stays uncaught by the bench.
 
 Own checks
 ----------

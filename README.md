@@ -145,6 +145,11 @@ Open:
   survivor.
 - Release 1.1: the `make signoff` run from a clean checkout, its
   `--release` runs and the release commit are still to be made.
+- The gate on the collector's and the accept unit's inner readies matters
+  only when the reset synchroniser takes a fall one edge late. No bench
+  that sign-off accepts can make it do so, so removing that gate is a
+  mutant that the bench does not catch (`doc/verification.rst`, Release
+  1.1).
 - Release 1.1's valids follow the asynchronous `core_rst_n` through logic
   alone, so a fall close to a `core_clk` edge can reach the sink within its
   setup window. The path is bounded at one `core_clk` period with the
