@@ -321,8 +321,27 @@ if {$retime || [dict size $violators] > 0} {
         if {$slash > 0} {
             set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
         }
+
+        # Resize the net's driver when the pin is a load
+        # In make-signoff-7 the first run of this stage resized thirteen
+        # loads of one NAND2x1's net, which left each at 490 ps.
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL" && ![$iterm isOutputSignal]} {
+                set driver NULL
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    foreach term [$net getITerms] {
+                        if {[$term isOutputSignal]} {
+                            set driver [$term getInst]
+                        }
+                    }
+                }
+                set inst $driver
+            }
+        }
         if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-            puts "eco: $pin is not on a cell that may be resized"
+            puts "eco: $pin is not driven by a cell that may be resized"
             continue
         }
         set from [[$inst getMaster] getName]
@@ -336,8 +355,8 @@ if {$retime || [dict size $violators] > 0} {
             replace_cell [$inst getName] $candidate
             set slew [pin_slew $pin]
         }
-        puts [format "eco: %s made %s from %s, slew %.1f ps against its limit of %.1f ps" \
-            $pin [[$inst getMaster] getName] $from $slew $limit]
+        puts [format "eco: %s driven by %s, made %s from %s, slew %.1f ps against its limit of %.1f ps" \
+            $pin [$inst getName] [[$inst getMaster] getName] $from $slew $limit]
     }
     report_stage eco-resized
     legalise_and_route $routed 5_3_eco_2
