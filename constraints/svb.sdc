@@ -125,10 +125,9 @@ if {$sdc_mode ne "shift"} {
     # Bound the asynchronous resets to one core_clk period up to their
     # synchronisers. The same bound holds core_rst_n's path through the
     # stream gates to res_tvalid and accept_valid, with the sink's port
-    # budget, and to the collector and accept unit behind the gated readies,
-    # so that a fall at the port just after a core_clk edge has the valids
-    # low, and no transfer counted, at the next edge. In
-    # functional use they have no hold check, because they have no clock.
+    # budget, so that a fall at the port just after a core_clk edge has the
+    # valids low at the next edge. In functional use they have no hold
+    # check, because they have no clock.
     set_max_delay -ignore_clock_latency 943 -from [get_ports {core_rst_n apb_rst_n}]
     if {$sdc_mode eq "func"} {
         set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

@@ -173,3 +173,15 @@ testbench run or flow check that covers it.
      - bench run ``test=tree`` of release 1.1, passes 10 to 12 (all pads,
        KEY_LIMIT = 0 and higher) and 13 and 14 (mixed passes, the ordinary
        rule), which fail on release 1.0's RTL
+   * - E2
+     - ``weight_tready``, ``act_tready``, ``res_tvalid`` and ``accept_valid``
+       come straight from registers that the synchronised core reset clears
+       only at the third ``core_clk`` edge after ``core_rst_n`` falls. A load
+       word taken at that edge is never written, and the valids are high
+       while ``core_rst_n`` is low.
+     - high
+     - The readies are gated by the synchroniser's output, so they are low
+       from the edge at which the reset acts, and the valids by
+       ``core_rst_n`` itself as well.
+     - bench runs ``load_reset`` and ``reset_outputs``, and the reset monitor
+       of every run, which fail on release 1.0's RTL

@@ -15,7 +15,8 @@ folder. The hand-off views, the outline, the pins and the supply grid, the
 sign-off figures, the static drop, the power, flat timing, the layout and
 scan checks and the comparison of the tiles' models below are all from that
 run. Figures that rest on the SRAM's abstract or on its typical-only timing
-are marked as estimates.
+are marked as estimates. Release 1.1's layout is not signed off yet, so
+every figure of this page is release 1.0's unless it names another run.
 
 Release 1.1
 -----------
@@ -28,8 +29,12 @@ with ``core_rst_n`` itself, so no beat is taken that is then lost and no
 valid is high while ``core_rst_n`` is low (interface guide, Resets). The
 ports, their pins, the outline, the supply grid, the tile and the tile's
 views are those of release 1.0. The top is placed, clocked and routed again
-from its changed RTL by the same flow, so every figure of this page names
-the run that made it.
+from its changed RTL by the same flow. Its first full run (make-signoff-8)
+kept the pins, outline and supply grid of release 1.0 and met setup and
+hold at every corner (+4.3 ps at SS, +7.8 ps at FF), and flat timing
+passes with a skew across the block of 98.5 ps at SS and 77.9 ps at FF,
+but its sign-off fails on one slew pin, one port register's skew, one
+clock pin's slew and two crossings, so it gives no views yet.
 
 Outline
 -------

@@ -454,6 +454,16 @@ The two valids are gated by ``core_rst_n`` itself. The path from
 stream, 420 ps for the accept record), so a fall that reaches the port just
 after a ``core_clk`` edge has both valids low at the next edge.
 
+The collector and the accept unit count a transfer by ``res_tready`` and
+``accept_ready`` alone, so a result beat or record that they count while the
+gate holds its valid low is lost, as the reset that follows drops it anyway.
+This matters only if ``core_rst_n`` is held low for exactly two cycles and
+falls so close to an edge that its synchroniser takes the fall one edge
+late. The reset then acts at the fourth edge, the valids are open again at
+the third, and the beat or record offered there can come after ones that
+were never transferred. Hold ``core_rst_n`` low for at least three cycles
+to avoid this.
+
 An APB reset alone returns every register to its reset value and does not touch
 the core domain. It acts two or three ``apb_clk`` edges after ``apb_rst_n``
 falls and ends two or three edges after it rises. An access that completes

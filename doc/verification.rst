@@ -229,16 +229,21 @@ from the third edge after the fall to the 24th after the rise. On release
 
 Hand mutants of the new gates in scratch copies: valids not gated by
 ``core_rst_n``, either ready not gated, and a loader that gated its bank
-write with the reset were each caught. The gate on the inner readies of
-the collector and the accept unit was not caught: it matters only when the
-reset synchroniser takes the fall one edge late, which a zero-delay
-simulation never does. A scratch bench that forced the synchroniser's first
-flop to keep its 1 across the first edge, with a two-cycle reset and the
-sinks ready at the third edge, caught it (``reset_outputs: pass 15 result
-beat 0: expected ... fffe95c9fffef4a0, seen ... 000034f20000bf92``). That
-bench reaches inside the design, which sign-off's design check refuses and
-its mutant and gate simulations cannot build, so it is not part of the
-project, and the mutant of the inner gate stays uncaught by the bench.
+write with the reset were each caught.
+
+At commit 7b7c710 the collector's and the accept unit's inner readies were
+gated by ``core_rst_n`` as well, so that they counted a transfer exactly
+when the sink saw one. Sign-off's crossing check of run make-signoff-8
+failed that (``core_rst_n to u_accept.accept_valid: stage 1 of 2 ... must
+feed one flip-flop of its own clock``), since the raw reset may reach no
+register but its synchroniser, and the gate is gone. Without it, a late
+capture by the reset synchroniser with a two-cycle reset can offer a beat
+out of order at the third edge (interface guide, Resets). A scratch bench
+that forced the synchroniser's first flop to keep its 1 across the first
+edge showed exactly that on the gated design with the inner gate removed
+(``reset_outputs: pass 15 result beat 0: expected ... fffe95c9fffef4a0,
+seen ... 000034f20000bf92``). That bench reaches inside the design, which
+sign-off's design check refuses, so it is not part of the project.
 
 Own checks
 ----------

@@ -58,9 +58,7 @@ module svb #(
     logic weight_ready;
     logic act_ready;
     logic result_valid;
-    logic result_ready;
     logic record_valid;
-    logic record_ready;
     logic streams_open;
 
     // Configuration and status
@@ -178,16 +176,16 @@ module svb #(
     // Gate the stream handshakes with the resets
     // The units' handshake registers clear only when the synchronised reset
     // acts, at the third core_clk edge after core_rst_n falls. A ready is
-    // therefore forced low from that edge, and a valid from the fall itself,
-    // with the inner ready gated alike so that the collector and the accept
-    // unit count a transfer exactly when the sink sees one.
+    // therefore forced low from that edge, and a valid from the fall itself.
+    // The raw reset may reach no register but its synchroniser, so the
+    // collector and the accept unit still see the sinks' own readies, and a
+    // transfer that they count while a valid is held low is dropped by the
+    // reset that follows.
     assign streams_open = core_rst_n & ~port_reset;
     assign weight_tready = weight_ready & ~port_reset;
     assign act_tready = act_ready & ~port_reset;
     assign res_tvalid = result_valid & streams_open;
-    assign result_ready = res_tready & streams_open;
     assign accept_valid = record_valid & streams_open;
-    assign record_ready = accept_ready & streams_open;
 
     // APB registers and the configuration crossing
     svb_apb #(
@@ -666,7 +664,7 @@ module svb #(
         .record_pad    (record_pad),
         .record_last   (record_last),
         .res_tvalid    (result_valid),
-        .res_tready    (result_ready),
+        .res_tready    (res_tready),
         .res_tdata     (res_tdata),
         .res_tuser     (res_tuser),
         .res_tlast     (res_tlast)
@@ -687,13 +685,13 @@ module svb #(
         .published_draft      (published_draft),
         .lm_end               (lm_end),
         .res_tvalid           (result_valid),
-        .res_tready           (result_ready),
+        .res_tready           (res_tready),
         .res_mode             (res_tuser[1:0]),
         .res_tlast            (res_tlast),
         .res_key              (res_tdata[51:32]),
         .idle                 (accept_idle),
         .accept_valid         (record_valid),
-        .accept_ready         (record_ready),
+        .accept_ready         (accept_ready),
         .accept_data          (accept_data)
     );
 

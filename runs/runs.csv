@@ -115,3 +115,10 @@ eco1-trials,detailed route (patch by structure; stopped),,,,,8000,
 eco1-route-1,placement (patch by function),5.6,0.0,4.3,,,
 eco1-route-1,detailed route,-130.4,-2728.1,4.9,,0,
 eco1-route-1,routed repair,-65.0,-1121.9,5.0,,0,
+make-signoff-7,placement,-26.1,-51.3,,,,
+make-signoff-7,tree,-50.5,-2001.5,3.0,,,
+make-signoff-7,global route,1.0,0.0,4.2,,,
+make-signoff-7,detailed route,-18.8,-134.9,-10.0,,0,
+make-signoff-7,routed repair (first round; stopped),3.1,0.0,1.3,,0,
+make-signoff-8,routed repair,4.3,0.0,6.9,,0,
+make-signoff-8,sign-off,4.3,0.0,7.8,,0,106997

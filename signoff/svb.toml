@@ -136,8 +136,8 @@ reason = "level status for STATUS.BANKS_VALID and STATUS.BUSY, read in apb_clk t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_feeder.pass_count*"]
-reason = "PASS_COUNT crosses in Gray code through u_apb.u_pass_count_sync, so a count changes one bit at a time and a read returns the old or the new count. A core reset clears the register in one step and can change several bits at once, so a read that completes in the first five apb_clk cycles after core_rst_n falls can return any value, as the interface guide states; no stream data crosses here"
+from = ["u_feeder.pass_count*", "u_feeder.pass_total[7]"]
+reason = "PASS_COUNT crosses in Gray code through u_apb.u_pass_count_sync. The Gray code's top bit equals the binary count's, so synthesis keeps one register for both and it carries the name u_feeder.pass_total[7]. A count changes one bit at a time, so a read returns the old or the new count. A core reset clears the register in one step and can change several bits at once, so a read that completes in the first five apb_clk cycles after core_rst_n falls can return any value, as the interface guide states; no stream data crosses here"
 
 [[crossing]]
 scheme = "synchroniser"

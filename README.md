@@ -10,7 +10,7 @@ the depth of the accepted path and the bonus token. It is built for ASAP7 at
 a hardened tile `svb_tile`, each with two node rows, and eight
 `fakeram7_256x256` banks.
 
-![Routed top of release 1.1's ECO with the tiles' layout merged in (run eco1-route-1, commit 01cd240): the strip with its eight banks (blank, since the kit ships no SRAM layout) at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner; active area and M1 shown](runs/eco1-route-1.png)
+![Routed top of release 1.0 (run make-signoff-6, commit 549dd4a): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/make-signoff-6.png)
 
 ## Status
 
@@ -29,17 +29,46 @@ RTL, constraints and flow are unchanged, so its databases repeat release
   record). The accept unit keeps a flag beside each argmax for it.
 - At a core reset, `weight_tready` and `act_tready` are low from the edge at
   which the reset acts, and `res_tvalid` and `accept_valid` are gated by
-  `core_rst_n` itself, with the collector and the accept unit behind the
-  same gate (interface guide, Resets). In release 1.0 all four kept their
-  register values for the first three edges, so a load word taken at the
-  third edge was lost and the valids were high while `core_rst_n` was low.
-- Sign-off: the waiver of the PASS_COUNT crossing names the Gray register
-  alone and says what a core reset does to a read, and flat timing fails on
-  either skew limit at both corners (`scripts/flat_timing.sh`).
+  `core_rst_n` itself (interface guide, Resets). In release 1.0 all four
+  kept their register values for the first three edges, so a load word
+  taken at the third edge was lost and the valids were high while
+  `core_rst_n` was low.
+- Sign-off: the waiver of the PASS_COUNT crossing names the Gray register,
+  and the one binary bit that synthesis merges with it, with a reason that
+  says what a core reset does to a read. Flat timing fails on either skew
+  limit at both corners (`scripts/flat_timing.sh`).
 
 The bench's new runs `load_reset` and `reset_outputs` fail on release 1.0's
 RTL and pass on release 1.1's, and so do the `tree` run's LM head passes 10
-to 14 for the accept rule (`tests/cases/README.rst`).
+to 14 for the accept rule (`doc/verification.rst`, Release 1.1).
+
+Release 1.1's layout is not signed off yet. Run make-signoff-8 (`make
+signoff` at 7b7c710, record in `runs/make-signoff-8.rst`) built the top
+and ran every check:
+
+- `svb_tile`: SIGNOFF PASS, 28 passed, and `--release` SIGNOFF PASS, 28
+  passed, on the tile built from empty with the same sources as release
+  1.0 (setup +12.0 ps at SS, hold +10.0 ps at FF).
+- `svb`: SIGNOFF FAIL, 26 passed; failed: crossings (a bit of PASS_COUNT's
+  binary count that synthesis merged with the Gray register, and
+  `core_rst_n` reaching registers through the inner readies' gate),
+  clocks (port skew 49.7 ps against 47.2 at `u_loader.word_last`; clock
+  slew 81.1 ps against 60 at one register), electrical (`hold10807/A` at
+  367.1 ps against 320 at SS) and record (endpoints under exceptions 2,970
+  against the 2,000 recorded). Setup +4.3 ps at SS and hold +7.8 ps at FF
+  in both modes; equivalence, RTL, gate simulation, DRC, LVS, routing and
+  the bench pass.
+- Flat timing passes at SS and FF in both modes: setup +4.3 ps, hold
+  +7.8 ps, skew 98.5 ps across the block at SS and 77.9 ps at FF. The
+  layout check, scan shift (40 chains, 32,922 flops), four-state reset and
+  latency (7 cycles) pass.
+
+Since that run, the RTL no longer gates the collector's and the accept
+unit's inner readies with `core_rst_n` (sign-off's reset rule), and the
+crossing waiver names `u_feeder.pass_total[7]`. Neither is laid out yet.
+`main` therefore holds release 1.1's sources, not a signed-off release.
+Release 1.0 is rebuilt and signed off from its own commit (`git checkout
+549dd4a && make signoff`).
 
 Release 1.1 was first planned as an ECO on release 1.0's routed top. That
 ECO's flow (`eco/svb_eco1`, `flow/svb_eco1`, `flow/eco.mk`,
@@ -143,13 +172,17 @@ Open:
   input rules, from the all-zero state and from the first cycle of the
   tile's reset (`doc/verification.rst`). Sign-off still counts it as a
   survivor.
-- Release 1.1: the `make signoff` run from a clean checkout, its
-  `--release` runs and the release commit are still to be made.
-- The gate on the collector's and the accept unit's inner readies matters
-  only when the reset synchroniser takes a fall one edge late. No bench
-  that sign-off accepts can make it do so, so removing that gate is a
-  mutant that the bench does not catch (`doc/verification.rst`, Release
-  1.1).
+- Release 1.1's layout: the misses of make-signoff-8 (above) and a new
+  run of the top with the changed RTL, then the `make signoff` run from a
+  clean checkout with an empty build folder that cuts the release, and its
+  `--release` runs.
+- Release 1.1's collector and accept unit count a transfer by the sinks'
+  readies alone. If `core_rst_n` is held for exactly two cycles and its
+  synchroniser takes the fall one edge late, a result beat or record can
+  be offered out of order at the third edge; the interface guide asks for
+  three cycles to avoid it. No bench that sign-off accepts can make the
+  synchroniser capture late, so this case is shown only by a scratch bench
+  (`doc/verification.rst`, Release 1.1).
 - Release 1.1's valids follow the asynchronous `core_rst_n` through logic
   alone, so a fall close to a `core_clk` edge can reach the sink within its
   setup window. The path is bounded at one `core_clk` period with the
