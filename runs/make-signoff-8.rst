@@ -2,7 +2,8 @@ make-signoff-8: release 1.1's ``make signoff`` at 7b7c710 (not released)
 ========================================================================
 
 ``make signoff`` was run as one command in a clean checkout of 7b7c710,
-from 02:23:43 UTC (its last step, the hand-off views, began at 04:24), in the build folder of make-signoff-7. The stamps of
+from 02:23:43 UTC to 04:39:54 UTC (8,171 s), ending ``signoff: 8 passed,
+2 failed`` (top-signoff and handoff), in the build folder of make-signoff-7. The stamps of
 every stage up to the top's detailed route matched, so it began at the
 top's routed repair, whose script 7b7c710 had changed. The tile was built
 in that folder from empty at fc552a2 (same tile inputs), so this is not a
@@ -130,9 +131,10 @@ The project's own checks
      - pass; 7 cycles to ``u_tile_s4`` and 5 to ``u_tile_n2``
      - 5, 4
    * - handoff
-     - still running when this record was written; views of a top that
-       fails its sign-off are not handed off
-     - not finished
+     - FAILED: the top's stand-alone SDC gave setup at FF in func 2.018 ps
+       below the project's (198.395 against 200.413 ps), over the 1.699 ps
+       allowed; every other comparison of both levels was within
+     - 932
 
 The changed skew verdict of flat timing was seen to fail once on a bad
 input: a copy of this run's sessions with the fast corner's skew across the

@@ -61,7 +61,9 @@ and ran every check:
 - Flat timing passes at SS and FF in both modes: setup +4.3 ps, hold
   +7.8 ps, skew 98.5 ps across the block at SS and 77.9 ps at FF. The
   layout check, scan shift (40 chains, 32,922 flops), four-state reset and
-  latency (7 cycles) pass.
+  latency (7 cycles) pass. The hand-off step failed: the top's stand-alone
+  SDC gave setup at FF 2.0 ps below the project's, against 1.7 ps allowed.
+  The run ended `signoff: 8 passed, 2 failed` after 8,171 s.
 
 Since that run, the RTL no longer gates the collector's and the accept
 unit's inner readies with `core_rst_n` (sign-off's reset rule), and the
@@ -172,6 +174,9 @@ Open:
   input rules, from the all-zero state and from the first cycle of the
   tile's reset (`doc/verification.rst`). Sign-off still counts it as a
   survivor.
+- Release 1.1's hand-off SDC of the top differs from the project's by
+  2.0 ps of setup at FF in func (1.7 ps allowed, make-signoff-8), not yet
+  looked into.
 - Release 1.1's layout: the misses of make-signoff-8 (above) and a new
   run of the top with the changed RTL, then the `make signoff` run from a
   clean checkout with an empty build folder that cuts the release, and its
