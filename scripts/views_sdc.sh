@@ -115,11 +115,12 @@ read_slack() {
 }
 
 # Read how far the two SDCs' reference registers lie apart at one corner
-# into apart: for each clock, the offset from its mean of the register in the
-# first log less that in the second, the largest in size over the clocks
+# into apart: for each clock, the offset from its mean of the written SDC's
+# register less that of the project SDC's, both measured in the one
+# single-corner session of the log, the largest in size over the clocks
 read_apart() {
-    apart=$(awk -v corner="$3" '$1 == "views_sdc:" && $2 == "reference" && $4 == corner {
-            if (FILENAME == ARGV[1]) { w[$3] = $6 } else { o[$3] = $6 } }
+    apart=$(awk -v corner="$2" '$1 == "views_sdc:" && ($2 == "reference" || $2 == "written") && $4 == corner {
+            if ($2 == "written") { w[$3] = $6 } else { o[$3] = $6 } }
         END {
             for (c in w) {
                 if (!(c in o)) exit 1
@@ -128,8 +129,8 @@ read_apart() {
             }
             for (c in o) if (!(c in w)) exit 1
             if (n) printf "%.3f", m
-        }' "$1" "$2")
-    [[ $apart =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail_now "cannot pair the reference registers at $3 in $1 and $2"
+        }' "$1")
+    [[ $apart =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail_now "cannot pair the reference registers at $2 in $1"
 }
 
 # List the messages that a stand-alone read may not give
@@ -162,7 +163,7 @@ for mode in $modes; do
         # Time the project's SDC at one corner, as sign-off does
         echo "views_sdc: $mode mode at $corner, project SDC in openroad"
         run_tool openroad "$stem.original.log" VIEWS_CORNERS="$corner" VIEWS_ODB="$odb" \
-            VIEWS_TILE_VIEWS="$tile_views" VIEWS_SDC="$sdc" SVB_MODE="$mode"
+            VIEWS_TILE_VIEWS="$tile_views" VIEWS_SDC="$sdc" SVB_MODE="$mode" VIEWS_WRITTEN_SDC="$written"
         require_slack "$stem.original.log"
 
         # Time the written SDC alone on the hand-off netlist
@@ -185,8 +186,12 @@ for mode in $modes; do
         # tolerance. The tolerance covers the two tools: the project's SDC is
         # timed in openroad on the database and the written one in sta on the
         # hand-off netlist, and on top-route-4 they differed by 0.49 ps where
-        # both SDCs' registers were 0.14 ps apart.
-        read_apart "$out/${level}_$mode.write.log" "$stem.original.log" "$corner"
+        # both SDCs' registers were 0.14 ps apart. Both registers' arrivals
+        # come from the project SDC's single-corner session: on make-signoff-8
+        # the writing session, with three corners loaded, put the written
+        # register, behind a clock gate, 0.6 ps from the mean at FF where FF
+        # alone put it 2.1 ps away, and the comparison failed by 0.3 ps.
+        read_apart "$stem.original.log" "$corner"
         allowed=$(awk -v a="$apart" -v t="$tolerance" 'BEGIN { printf "%.3f", 1.1 * a + t }')
         for check in setup hold; do
             read_slack "$stem.original.log" $check

@@ -66,8 +66,11 @@ progress "design and parasitics read"
 # no sourced procedures, as a chip team would read it. Otherwise the
 # project's SDC is sourced in the mode of SVB_MODE with the tree built, so
 # that its port budgets take their reference registers from this layout.
-# With several corners loaded, each reference register is the one nearest
-# the mean clock arrival at all of them at once.
+# With several corners loaded, each reference register is chosen from the
+# arrivals of that one session, where a gated clock's fast-corner latency
+# takes some of the slow corner's delays; the offsets that bound the
+# comparison are therefore measured again in each single-corner session
+# (VIEWS_WRITTEN_SDC).
 if {[info exists ::env(VIEWS_SDC_IN)]} {
     if {[info exists ::env(SVB_MODE)]} {
         error "SVB_MODE is set, but the written SDC must read without it"
@@ -107,6 +110,36 @@ if {[info exists ::env(VIEWS_SDC_IN)]} {
             puts [format "views_sdc: reference %s %s %s %.3f ps" $clock $corner $label $offset]
         }
     }
+
+    # Report the written SDC's reference registers' offsets on this
+    # session's arrivals
+    if {[info exists ::env(VIEWS_WRITTEN_SDC)]} {
+        set channel [open $::env(VIEWS_WRITTEN_SDC)]
+        set text [read $channel]
+        close $channel
+        set written {}
+        foreach {match clock pin_name} [regexp -all -inline {-clock \[get_clocks \{([^\}]+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+            dict set written $clock $pin_name
+        }
+        if {[dict size $written] == 0} {
+            error "$::env(VIEWS_WRITTEN_SDC) names no reference register"
+        }
+        dict for {clock pin_name} $written {
+            set pin [sta::find_pin $pin_name]
+            if {$pin eq "" || $pin eq "NULL"} {
+                error "the written reference register $pin_name is not in the layout"
+            }
+            lassign [::clock_arrival::measure $clock] name pins means
+            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            foreach corner $corners {
+                if {![dict exists $rising $name $corner] || ![dict exists $means $corner]} {
+                    error "no arrival of $clock at $pin_name at $corner"
+                }
+                set offset [expr {([dict get $rising $name $corner] - [dict get $means $corner]) * 1e12}]
+                puts [format "views_sdc: written %s %s %s %.3f ps" $clock $corner $pin_name $offset]
+            }
+        }
+    }
 }
 
 # Read the wires again, since a port load set after them is timed wrongly
@@ -135,7 +168,8 @@ if {[info exists ::env(VIEWS_SDC_OUT)]} {
     puts $file "# $level, $::env(SVB_MODE) mode, stand-alone"
     puts $file "# Written from [file tail $::env(VIEWS_SDC)] on the routed layout. Every port delay"
     puts $file "# counts from the clock pin of its -reference_pin register, the one nearest the"
-    puts $file "# mean clock arrival at [join $names {, }] at once. Times in ps, loads in fF."
+    puts $file "# mean clock arrival with [join $names {, }] loaded in one session. Times in ps,"
+    puts $file "# loads in fF."
     fcopy $body $file
     close $body
     close $file

@@ -512,6 +512,23 @@ proc add_leaf_stage {net_name} {
     }
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
+    # A stage whose registers lie far from the driver stands among them: in
+    # make-signoff-8 a stage at its driver fed one register 80 um away, whose
+    # clock pin then had 81 ps of slew at TT against the limit of 60 ps.
+    set xs {}
+    set ys {}
+    set farthest 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend xs $load_x
+        lappend ys $load_y
+        set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$farthest > [ord::microns_to_dbu 20]} {
+        set x [median $xs]
+        set y [median $ys]
+        incr ::leaf_stages_among_loads
+    }
     set master [expr {[llength $loads] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
     foreach iterm $loads {
         $iterm disconnect
@@ -642,6 +659,7 @@ for {set round 0} {$round < 3} {incr round} {
 puts "cts: $raised late leaves moved up the tree, $bypassed tree buffers left without a load taken out"
 
 set leaf_trims 0
+set leaf_stages_among_loads 0
 set leaf_removed 0
 set leaf_frozen {}
 set leaf_kept {}
@@ -713,7 +731,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
     puts [format "cts: leaf trim clean-up took out %d stages, registers %.1f to %.1f ps" \
         $removed [lindex $all 0] [lindex $all end]]
 }
-puts [format "cts: %d leaf trim stages, registers now %.1f to %.1f ps" [expr {$leaf_trims - $leaf_removed}] [lindex $all 0] [lindex $all end]]
+puts [format "cts: %d leaf trim stages (%d added among their registers, far from the driver), registers now %.1f to %.1f ps" \
+    [expr {$leaf_trims - $leaf_removed}] $leaf_stages_among_loads [lindex $all 0] [lindex $all end]]
 
 # Balance the tiles against the top's registers at the slow corner
 # One stage is timed first, and the rest of the difference is then made up

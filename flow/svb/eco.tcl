@@ -93,7 +93,7 @@ proc record_cells {} {
 
 # Legalise the new and resized cells around the recorded ones and route the
 # nets of every cell whose master or place changed
-proc legalise_and_route {routed report} {
+proc legalise_and_route {routed report {extra_nets {}}} {
     set locked {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
@@ -119,6 +119,9 @@ proc legalise_and_route {routed report} {
                 dict set changed [$net getName] $net
             }
         }
+    }
+    foreach net $extra_nets {
+        dict set changed [$net getName] $net
     }
     route_again [dict values $changed] $report
 }
@@ -179,7 +182,182 @@ proc larger_masters {inst} {
     return [lmap pair [lsort -integer -index 1 $sizes] {lindex $pair 0}]
 }
 
+# Registers on port paths that the routed tree clocks too far from the mean
+# Sign-off holds every register on a port path within 5% of the period
+# (47.15 ps) of the mean clock arrival of the top's registers at each
+# corner. In make-signoff-8 u_loader.word_last, which act_tlast reaches,
+# came 49.7 ps after the mean at SS: its leaf hangs on a branch net whose
+# other loads lie 80 um away. Such a register is clocked from another leaf
+# net of the same clock gate, or of the ungated tree, whose registers
+# arrive within 15 ps of the mean at both corners, the nearest such leaf
+# driver within 40 um. The scan controls and the scan chains are left out,
+# since sign-off holds them to 500 ps in shift mode only.
+set port_skew_limit 47.15
+proc clock_domain {iterm} {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 40} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return "?[$inst getName]"
+        }
+        set net [$input getNet]
+    }
+    return ?
+}
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {![string match scan_* $name]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set names {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        dict set names [$inst getName] $inst
+    }
+    return [dict values $names]
+}
+# Offsets from the mean at slow and fast, in ps, of every register clock pin
+proc register_offsets {} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set offsets {}
+    dict for {pin corners} $pins {
+        set pair {}
+        foreach corner {slow fast} {
+            lappend pair [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
+        }
+        dict set offsets [string map {\\ {}} [sta::get_full_name $pin]] $pair
+    }
+    return $offsets
+}
+proc report_port_skew {stage} {
+    set offsets [register_offsets]
+    set worst {0 0}
+    set worst_name {"" ""}
+    foreach inst [port_registers] {
+        set key [string map {\\ {}} [$inst getName]]/CLK
+        if {![dict exists $offsets $key]} {
+            continue
+        }
+        foreach index {0 1} {
+            set offset [lindex [dict get $offsets $key] $index]
+            if {abs($offset) > abs([lindex $worst $index])} {
+                lset worst $index $offset
+                lset worst_name $index [$inst getName]
+            }
+        }
+    }
+    puts [format "%s: port registers at most %.1f ps from the mean at slow (%s) and %.1f ps at fast (%s), limit %.2f ps" \
+        $stage [lindex $worst 0] [lindex $worst_name 0] [lindex $worst 1] [lindex $worst_name 1] $::port_skew_limit]
+}
+proc port_registers_over {margin} {
+    set offsets [register_offsets]
+    set over {}
+    foreach inst [port_registers] {
+        set key [string map {\\ {}} [$inst getName]]/CLK
+        if {![dict exists $offsets $key]} {
+            continue
+        }
+        lassign [dict get $offsets $key] slow fast
+        if {max(abs($slow), abs($fast)) > $::port_skew_limit - $margin} {
+            lappend over [list $inst $slow $fast]
+        }
+    }
+    return $over
+}
+proc rehook_port_registers {over} {
+    set offsets [register_offsets]
+    # Leaf nets: the nets that clock registers, with their registers' mean
+    # offsets and their domain
+    set leaves {}
+    foreach inst [$::block getInsts] {
+        set iterm [$inst findITerm CLK]
+        set key [string map {\\ {}} [$inst getName]]/CLK
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $offsets $key]} {
+            continue
+        }
+        dict lappend leaves [[$iterm getNet] getName] [dict get $offsets $key]
+    }
+    set nets {}
+    set moved 0
+    foreach entry $over {
+        lassign $entry inst slow fast
+        set iterm [$inst findITerm CLK]
+        set domain [clock_domain $iterm]
+        lassign [$inst getLocation] x y
+        set best NULL
+        set best_distance [ord::microns_to_dbu 40]
+        set best_offsets {}
+        dict for {net_name pairs} $leaves {
+            set net [$::block findNet $net_name]
+            if {$net eq [$iterm getNet] || [llength $pairs] > 30} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set means {}
+            foreach index {0 1} {
+                set sum 0.0
+                foreach pair $pairs {
+                    set sum [expr {$sum + [lindex $pair $index]}]
+                }
+                lappend means [expr {$sum / [llength $pairs]}]
+            }
+            if {max(abs([lindex $means 0]), abs([lindex $means 1])) > 15.0} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance && [clock_domain [lindex [$net getITerms] end]] eq $domain} {
+                set best $net
+                set best_distance $distance
+                set best_offsets $means
+            }
+        }
+        if {$best eq "NULL"} {
+            puts [format "eco: %s is %.1f ps from the mean at slow and %.1f ps at fast, and no leaf of %s within 40 um is near the mean" \
+                [$inst getName] $slow $fast $domain]
+            continue
+        }
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $best
+        lappend nets $old $best
+        incr moved
+        puts [format "eco: %s, %.1f ps from the mean at slow and %.1f ps at fast, clocked from %s (%s, registers %.1f and %.1f ps from the mean), %.1f um away" \
+            [$inst getName] $slow $fast [$best getName] $domain {*}$best_offsets [ord::dbu_to_microns $best_distance]]
+    }
+    puts "eco: $moved registers on port paths clocked from another leaf"
+    return [lsort -unique $nets]
+}
+
 report_stage eco-start
+report_port_skew eco-start
 
 # Narrow the clock nets routed at double width
 # A tree built with a double-width rule has wires of twice the minimum width
@@ -238,13 +416,16 @@ apply_scan_hold_margin
 # top-eco-2 a second round that way took setup at SS from -19.6 ps to
 # -42.7 ps after routing, while its repair had estimated -2.3 ps.
 set guard 2
+set rehooked {}
 for {set round 1} {$round <= 1} {incr round} {
-    if {[worst_slack max] >= $guard && [worst_slack min] >= $guard} {
+    set over [port_registers_over 10]
+    if {[llength $over] == 0 && [worst_slack max] >= $guard && [worst_slack min] >= $guard} {
         puts "eco: round $round not needed"
         break
     }
     set routed [record_cells]
     global_route -start_incremental
+    set rehooked [rehook_port_registers $over]
     # The repair times the nets that it changes on global-route estimates
     # and the others on the extracted wires. Without an estimate set, it
     # timed them by the wire-load model (EST-0027): top-eco-3's routed
@@ -264,7 +445,7 @@ for {set round 1} {$round <= 1} {incr round} {
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 8
     report_stage eco-repaired-$round
-    legalise_and_route $routed 5_3_eco_$round
+    legalise_and_route $routed 5_3_eco_$round $rehooked
     write_db $build/5_3_eco.odb
     extract_stage 5_3_eco
     report_stage eco-$round
@@ -315,11 +496,68 @@ if {$retime || [dict size $violators] > 0} {
         set violators [slew_violators $reports/5_3_eco_slew.rpt]
         puts "eco: [dict size $violators] pins over their slew limit after the second round"
     }
+    # Each limit in the unit of pin_slew, taken before any driver changes,
+    # with the share of it that the fix aims at
+    set limits {}
     dict for {pin figures} $violators {
+        lassign $figures reported_limit reported_slew
+        dict set limits $pin [list [expr {$reported_limit * [pin_slew $pin] / $reported_slew}] 0.9]
+    }
+    # The pins of the cells that this round added or changed, on estimated
+    # wires, are held to three quarters of the kit's 320 ps, since this is
+    # the stage's last route: in make-signoff-8 a hold buffer of this round
+    # read under its limit on the estimate and 367 ps once extracted, at the
+    # end of 177 um of wire from the port buffer that drives it.
+    set estimated 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {![$iterm isOutputSignal]} {
+                lappend pins $iterm
+                continue
+            }
+            foreach load [$net getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend pins $load
+                }
+            }
+        }
+        foreach iterm $pins {
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $limits $pin]} {
+                continue
+            }
+            if {[catch {pin_slew $pin} slew]} {
+                puts "eco: $pin of a changed cell has no slew: $slew"
+                continue
+            }
+            if {$slew <= 0.75 * 320.0} {
+                continue
+            }
+            dict set limits $pin {320.0 0.75}
+            incr estimated
+        }
+    }
+    puts "eco: $estimated pins of changed cells over 240 ps on estimated wires"
+    set repeaters 0
+    dict for {pin figures} $limits {
         set slash [string last / $pin]
         set inst NULL
+        set iterm NULL
         if {$slash > 0} {
-            set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+            set inst_name [string range $pin 0 [expr {$slash - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
         }
 
         # Resize the net's driver when the pin is a load
@@ -340,16 +578,38 @@ if {$retime || [dict size $violators] > 0} {
                 set inst $driver
             }
         }
-        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-            puts "eco: $pin is not driven by a cell that may be resized"
+        set slew [pin_slew $pin]
+        lassign $figures limit share
+        if {$inst eq "NULL"} {
+            puts "eco: $pin is not driven by a cell"
+            continue
+        }
+        # A port buffer is kept from repair: a repeater halfway along the
+        # wire drives the load instead
+        if {[$inst isDoNotTouch]} {
+            if {$iterm eq "NULL" || [$iterm isOutputSignal] || $slew <= $share * $limit} {
+                puts "eco: $pin is driven by [$inst getName], which is kept from repair"
+                continue
+            }
+            lassign [$inst getLocation] driver_x driver_y
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set repeater_name eco_repeater_$repeaters
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $repeater_name]
+            set output [odb::dbNet_create $block ${repeater_name}_net]
+            [$repeater findITerm A] connect [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $output
+            [$repeater findITerm Y] connect $output
+            $repeater setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+            $repeater setPlacementStatus PLACED
+            incr repeaters
+            puts [format "eco: %s driven by %s, which is kept from repair, now behind %s halfway, slew %.1f ps before" \
+                $pin [$inst getName] $repeater_name $slew]
             continue
         }
         set from [[$inst getMaster] getName]
-        set slew [pin_slew $pin]
-        lassign $figures reported_limit reported_slew
-        set limit [expr {$reported_limit * $slew / $reported_slew}]
         foreach candidate [larger_masters $inst] {
-            if {$slew <= 0.9 * $limit} {
+            if {$slew <= $share * $limit} {
                 break
             }
             replace_cell [$inst getName] $candidate
@@ -371,6 +631,7 @@ check_antennas -report_file $reports/5_3_eco_antennas.rpt
 # Report on the extracted wires
 report_stage eco
 report_clock_arrivals eco
+report_port_skew eco
 report_checks -path_delay max -group_path_count 5 -scenes slow -fields {fanout cap slew} -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 > $reports/eco_hold.rpt
 report_checks -path_delay max -group_path_count 1 -scenes slow -fields {fanout cap slew} -digits 1
