@@ -588,8 +588,16 @@ three corners at once.
 netlist, one corner at a time, and compares its worst slack with that of the
 project's SDC timed in openroad on the routed layout, also one corner at a
 time. It fails when they differ by more than 1 ps plus 1.1 times the
-distance between the two SDCs' reference registers at that corner (each
-session prints its registers' offsets from the mean). With the 1 ps alone,
+larger of the gaps between the two SDCs' reference registers in late and in
+early clock arrival at that corner, both read in the project SDC's
+single-corner session (each session prints them). A gap between the
+midpoints of those arrivals is not enough: on make-signoff-8's layout the
+written SDC's register, behind a clock gate, lay 0.6 ps from the other at
+FF by midpoints but 2.0 ps later in late arrival, and setup at FF differed
+by 2.0 ps; with the gap in late arrival (2.019 ps) the allowance is
+3.221 ps. Given a copy of that layout's hand-off netlist in which one cell
+of the worst setup path at FF is LVT instead of SLVT, the check failed
+(-3.162 ps against 1.000 ps, written SDC at FF alone). With the 1 ps alone,
 the check had failed at TT on an earlier layout (setup 1.017 ps apart), and
 with 0.1 ps it had failed in shift (hold 0.49 ps apart where the registers
 were 0.14 ps apart), which is the difference between the two tools. In run

@@ -115,19 +115,22 @@ read_slack() {
 }
 
 # Read how far the two SDCs' reference registers lie apart at one corner
-# into apart: for each clock, the offset from its mean of the written SDC's
-# register less that of the project SDC's, both measured in the one
-# single-corner session of the log, the largest in size over the clocks
+# into apart: for each clock, the larger of the differences between the
+# written SDC's register and the project SDC's in late and in early clock
+# arrival, both measured in the one single-corner session of the log, the
+# largest over the clocks
 read_apart() {
-    apart=$(awk -v corner="$2" '$1 == "views_sdc:" && ($2 == "reference" || $2 == "written") && $4 == corner {
-            if ($2 == "written") { w[$3] = $6 } else { o[$3] = $6 } }
+    apart=$(awk -v corner="$2" '$1 == "views_sdc:" && $2 == "edges" && $4 == corner {
+            if ($5 == "written") { wl[$3] = $6; we[$3] = $7 } else if ($5 == "project") { ol[$3] = $6; oe[$3] = $7 } }
         END {
-            for (c in w) {
-                if (!(c in o)) exit 1
-                d = w[c] - o[c]; if (d < 0) d = -d
+            for (c in wl) {
+                if (!(c in ol)) exit 1
+                d = wl[c] - ol[c]; if (d < 0) d = -d
+                e = we[c] - oe[c]; if (e < 0) e = -e
+                if (e > d) d = e
                 if (d > m) m = d; n++
             }
-            for (c in o) if (!(c in w)) exit 1
+            for (c in ol) if (!(c in wl)) exit 1
             if (n) printf "%.3f", m
         }' "$1")
     [[ $apart =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail_now "cannot pair the reference registers at $2 in $1"
@@ -182,15 +185,16 @@ for mode in $modes; do
         # The written SDC names one reference register for all its corners,
         # and sign-off picks the one nearest the mean at each corner, so the
         # two may differ by the clock arrivals of the two registers at this
-        # corner, taken with the 5% derate and a margin of a tenth, plus the
-        # tolerance. The tolerance covers the two tools: the project's SDC is
+        # corner, late or early as the budgets use them, with a margin of a
+        # tenth, plus the tolerance. The tolerance covers the two tools: the project's SDC is
         # timed in openroad on the database and the written one in sta on the
         # hand-off netlist, and on top-route-4 they differed by 0.49 ps where
         # both SDCs' registers were 0.14 ps apart. Both registers' arrivals
-        # come from the project SDC's single-corner session: on make-signoff-8
-        # the writing session, with three corners loaded, put the written
-        # register, behind a clock gate, 0.6 ps from the mean at FF where FF
-        # alone put it 2.1 ps away, and the comparison failed by 0.3 ps.
+        # come from the project SDC's single-corner session. On make-signoff-8
+        # the midpoints of the two registers' early and late arrivals at FF
+        # lay 0.6 ps apart, but the written register, behind a clock gate,
+        # had a late arrival 2.1 ps after the other's, and the comparison on
+        # the midpoints failed by 0.3 ps.
         read_apart "$stem.original.log" "$corner"
         allowed=$(awk -v a="$apart" -v t="$tolerance" 'BEGIN { printf "%.3f", 1.1 * a + t }')
         for check in setup hold; do

@@ -66,11 +66,11 @@ progress "design and parasitics read"
 # no sourced procedures, as a chip team would read it. Otherwise the
 # project's SDC is sourced in the mode of SVB_MODE with the tree built, so
 # that its port budgets take their reference registers from this layout.
-# With several corners loaded, each reference register is chosen from the
-# arrivals of that one session, where a gated clock's fast-corner latency
-# takes some of the slow corner's delays; the offsets that bound the
-# comparison are therefore measured again in each single-corner session
-# (VIEWS_WRITTEN_SDC).
+# With several corners loaded, each reference register is the one nearest
+# the mean clock arrival at all of them at once. In a single-corner session
+# with VIEWS_WRITTEN_SDC, the late and early clock arrivals of the written
+# SDC's registers and of the project SDC's are reported, which bound how far
+# the two SDCs' slacks may differ at that corner.
 if {[info exists ::env(VIEWS_SDC_IN)]} {
     if {[info exists ::env(SVB_MODE)]} {
         error "SVB_MODE is set, but the written SDC must read without it"
@@ -90,8 +90,7 @@ if {[info exists ::env(VIEWS_SDC_IN)]} {
     set_propagated_clock [all_clocks]
 
     # Report each reference register's offset from its clock's mean arrival
-    # at every loaded corner, which bounds how far the two SDCs' slacks may
-    # differ.
+    # at every loaded corner.
     if {![array exists ::clock_arrival::chosen] || [array size ::clock_arrival::chosen] == 0} {
         error "the project's SDC chose no reference register"
     }
@@ -112,21 +111,41 @@ if {[info exists ::env(VIEWS_SDC_IN)]} {
     }
 
     # Report the written SDC's reference registers' offsets on this
-    # session's arrivals
+    # session's arrivals, and the late and early clock arrivals of both
+    # SDCs' registers, from which the port budgets count
+    proc clock_edges {pin clock corner} {
+        set vertex [lindex [$pin vertices] 0]
+        set times {}
+        foreach side {max min} {
+            set found [::clock_arrival::edges $vertex rise $side]
+            if {![dict exists $found [list $clock $corner rise]]} {
+                error "no $side arrival of $clock at [get_full_name $pin] at $corner"
+            }
+            lappend times [expr {[dict get $found [list $clock $corner rise]] * 1e12}]
+        }
+        return $times
+    }
     if {[info exists ::env(VIEWS_WRITTEN_SDC)]} {
+        foreach key [lsort [array names ::clock_arrival::chosen]] {
+            set clock [string range $key 0 [expr {[string first , $key] - 1}]]
+            foreach corner $corners {
+                puts [format "views_sdc: edges %s %s project %.3f %.3f ps" $clock $corner \
+                    {*}[clock_edges $::clock_arrival::chosen($key) $clock $corner]]
+            }
+        }
         set channel [open $::env(VIEWS_WRITTEN_SDC)]
         set text [read $channel]
         close $channel
         set written {}
-        foreach {match clock pin_name} [regexp -all -inline {-clock \[get_clocks \{([^\}]+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        foreach {match clock pin_name} [regexp -all -inline -- {-clock \[get_clocks \{([^\}]+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
             dict set written $clock $pin_name
         }
         if {[dict size $written] == 0} {
             error "$::env(VIEWS_WRITTEN_SDC) names no reference register"
         }
         dict for {clock pin_name} $written {
-            set pin [sta::find_pin $pin_name]
-            if {$pin eq "" || $pin eq "NULL"} {
+            set pin [get_pins -quiet $pin_name]
+            if {[llength $pin] != 1} {
                 error "the written reference register $pin_name is not in the layout"
             }
             lassign [::clock_arrival::measure $clock] name pins means
@@ -137,6 +156,7 @@ if {[info exists ::env(VIEWS_SDC_IN)]} {
                 }
                 set offset [expr {([dict get $rising $name $corner] - [dict get $means $corner]) * 1e12}]
                 puts [format "views_sdc: written %s %s %s %.3f ps" $clock $corner $pin_name $offset]
+                puts [format "views_sdc: edges %s %s written %.3f %.3f ps" $clock $corner {*}[clock_edges $pin $clock $corner]]
             }
         }
     }
