@@ -223,7 +223,10 @@ of one net that lie far apart can differ by 90 ps (the feeder's middle
 registers sit in two groups about 130 um apart). Every leaf net whose
 registers arrive more than 10 ps before a target then gets a buffer (BUFx8,
 or BUFx4 for eight loads or fewer) between its driver and its registers,
-round after round until none is early. The target is the 90th percentile of
+round after round until none is early. The buffer stands at the driver, or
+at the median of its registers where one of them lies more than 20 um from
+the driver (a stage at the driver once fed a register 80 um away, whose
+clock pin had 81 ps of slew at TT). The target is the 90th percentile of
 the registers' arrivals at SS. A stage that makes its leaf later than the
 latest register before the trims is taken out again, because a large leaf's
 stage is much longer than a small one's. Each SRAM clock pin hangs on the input net of
@@ -298,6 +301,16 @@ Each stage reads the database of the one before and writes its own under
        congestion reports in ``reports``
    * - ``make top-route``
      - ``5_2_route.odb`` and its parasitics: detailed route
+   * - ``make top-eco``
+     - ``5_3_eco.odb`` and its parasitics: the routed repair. Clock nets
+       routed at double width are routed again at their layers' width; a
+       register on a port path clocked more than 37 ps from the mean at SS
+       or FF is clocked from a leaf of its own clock gate, within 40 um,
+       whose registers are within 15 ps of the mean; then setup, slew and
+       hold are repaired on the extracted wires in two rounds, and only the
+       changed nets are routed again. The second round holds the pins of
+       the cells it changes to 240 ps on estimated wires, and a load of a
+       port buffer (kept from repair) gets a BUFx4 halfway along its wire.
    * - ``make top-final``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.gds``,
        with the rows filled and the tile's layout merged
@@ -307,7 +320,8 @@ Each stage reads the database of the one before and writes its own under
      - a shift through all 40 chains of the placed top and its tiles, in a
        simulation of the netlist
 
-Each stage runs on four pinned threads and logs to ``build/svb/logs``. A
+Each stage runs on 14 threads pinned to cores 0 to 13 and logs to
+``build/svb/logs``. A
 stage is rerun when the content of its script, of any input it reads or of
 a setting it uses has changed, whatever the files' dates. Its stamp of
 these is in ``build/svb/stamps``. The routed tile's views in
