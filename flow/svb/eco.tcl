@@ -356,8 +356,66 @@ proc rehook_port_registers {over} {
     return [lsort -unique $nets]
 }
 
+# Useful-skew stages whose registers came out too late
+# The global route stage clocks a capture register later by a BUFx2 stage
+# while its arrival at SS stays within 40 ps of the mean on estimates
+# (skew.tcl). On the first layout of 548d9ea, detailed routing took four
+# such registers of the feeder's mask rows to 50 to 62 ps after the mean,
+# the latest of the top's registers, and the skew across the block to
+# 104.6 ps by the flow's count against the limit of 100 ps. A stage whose
+# registers arrive more than the given offset after the mean at SS is taken
+# out, so they are clocked from its input net again, round after round for
+# stacked stages; the repair round that follows mends the setup that they
+# lose.
+proc remove_late_skew_stages {limit} {
+    set nets {}
+    set removed 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set offsets [register_offsets]
+        set late {}
+        foreach inst [$::block getInsts] {
+            if {![string match useful_skew_* [$inst getName]]} {
+                continue
+            }
+            set latest {}
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                set key [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+                if {![$iterm isOutputSignal] && [dict exists $offsets $key]} {
+                    lappend latest [lindex [dict get $offsets $key] 0]
+                }
+            }
+            if {[llength $latest] > 0 && [tcl::mathfunc::max {*}$latest] > $limit} {
+                lappend late [list $inst [tcl::mathfunc::max {*}$latest]]
+            }
+        }
+        if {[llength $late] == 0} {
+            break
+        }
+        foreach entry $late {
+            lassign $entry inst latest
+            set name [$inst getName]
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            lappend nets $input
+            incr removed
+            puts [format "eco: %s taken out, its registers %.1f ps after the mean at SS" $name $latest]
+        }
+    }
+    puts "eco: $removed useful-skew stages taken out"
+    return [lsort -unique $nets]
+}
+
 report_stage eco-start
 report_port_skew eco-start
+report_clock_arrivals eco-start
 
 # Narrow the clock nets routed at double width
 # A tree built with a double-width rule has wires of twice the minimum width
@@ -418,14 +476,11 @@ apply_scan_hold_margin
 set guard 2
 set rehooked {}
 for {set round 1} {$round <= 1} {incr round} {
-    set over [port_registers_over 10]
-    if {[llength $over] == 0 && [worst_slack max] >= $guard && [worst_slack min] >= $guard} {
-        puts "eco: round $round not needed"
-        break
-    }
     set routed [record_cells]
     global_route -start_incremental
-    set rehooked [rehook_port_registers $over]
+    set rehooked [remove_late_skew_stages 45.0]
+    set rehooked [concat $rehooked [rehook_port_registers [port_registers_over 10]]]
+    report_clock_arrivals eco-clocks
     # The repair times the nets that it changes on global-route estimates
     # and the others on the extracted wires. Without an estimate set, it
     # timed them by the wire-load model (EST-0027): top-eco-3's routed
@@ -433,10 +488,32 @@ for {set round 1} {$round <= 1} {incr round} {
     # -40.2 ps.
     estimate_parasitics -global_routing
     read_parasitics 5_2_route
-    # Slew and load are repaired at their limits. With 10% of margin the
-    # repair of make-signoff-3 stopped with RSZ-3006: it tried to put a
-    # buffer before an output port's buffer, which is kept from repair.
+    # Slew and load are repaired at their limits. The resizer cannot put a
+    # buffer before a cell kept from repair (an output port's buffer) and
+    # stops (RSZ-3006): with 10% of margin in make-signoff-3, and at the
+    # limits on the first layout of 548d9ea. The nets into such cells are
+    # held out of this repair, and the slew step of the second round
+    # resizes their drivers on the extracted wires.
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+                lappend held $net
+                break
+            }
+        }
+    }
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
     repair_design
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    puts "eco: slew and load repaired, [llength $held] nets into cells kept from repair held out"
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     # Captures with less than 15 ps are clocked later: in top-route-6 the
     # repair estimated +8.2 ps of setup at SS where the extraction then gave
