@@ -402,6 +402,9 @@ proc remove_late_skew_stages {limit} {
                     $iterm connect $input
                 }
             }
+            # The stage was kept from repair when it was made
+            $inst setDoNotTouch 0
+            $output setDoNotTouch 0
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output
             lappend nets $input
