@@ -17,7 +17,7 @@ help:
 	@echo "make synth floorplan pdn place early                 both levels, tile first"
 	@echo "make reset-x latency tile-scan                       reset, latency and scan shift simulations"
 	@echo "make tile-cts tile-route tile-final tile-views        tile from its tree to GDS and timing views"
-	@echo "make top-cts top-grt top-route top-eco top-final      top from its tree to GDS (needs the routed tile)"
+	@echo "make top-cts top-grt top-route top-eco top-touch top-final   top from its tree to GDS (needs the routed tile)"
 	@echo "make tile-signoff top-signoff                         signoff run of one routed level"
 	@echo "make flat-timing top-check top-scan-final tile-scan-final   own checks of the routed levels"
 	@echo "make signoff                                          both levels to GDS, every check, then the hand-off views"

@@ -58,7 +58,7 @@ TOP_OPENROAD := env PROJECT_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=
 	taskset -c $(TOP_CPUS) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-early top-scan top-clean top-tile-views
-.PHONY: top-cts top-grt top-route top-eco top-final top-signoff top-views
+.PHONY: top-cts top-grt top-route top-eco top-touch top-final top-signoff top-views
 
 top-synth: $(TOP_BUILD)/synth/1_synth.odb
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -130,6 +130,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-eco: $(TOP_BUILD)/5_3_eco.odb
+top-touch: $(TOP_BUILD)/5_4_touch.odb
 top-final: $(TOP_BUILD)/6_final.gds
 top-views: $(TOP_BUILD)/views/svb.lef
 
@@ -157,10 +158,16 @@ $(call top_stamp,eco): $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call top_stamp,eco)
 	$(call top_stage,5_3_eco,flow/svb/eco.tcl)
 
+TOP_INPUTS_touch = flow/svb/touch.tcl flow/svb/eco.tcl flow/svb/clock_report.tcl $(TOP_CORNERS)
+$(call top_stamp,touch): $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
+
+$(TOP_BUILD)/5_4_touch.odb: $(TOP_BUILD)/5_3_eco.odb $(call top_stamp,touch)
+	$(call top_stage,5_4_touch,flow/svb/touch.tcl)
+
 TOP_INPUTS_final = flow/svb/finish.tcl flow/svb/clock_report.tcl $(TOP_CORNERS)
 $(call top_stamp,final): $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(call top_stamp,final)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_touch.odb $(call top_stamp,final)
 	$(call top_stage,6_final,flow/svb/finish.tcl)
 
 # GDS

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
-open_stage 5_3_eco 5_3_eco
+open_stage 5_4_touch 5_4_touch
 
 # Fill every gap in the rows
 # Only the plain fillers are used, because the decap cells carry M1 shapes
