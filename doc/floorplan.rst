@@ -311,6 +311,13 @@ Each stage reads the database of the one before and writes its own under
        changed nets are routed again. The second round holds the pins of
        the cells it changes to 240 ps on estimated wires, and a load of a
        port buffer (kept from repair) gets a BUFx4 halfway along its wire.
+       A useful-skew stage whose registers arrive more than 45 ps after the
+       mean at SS is taken out first.
+   * - ``make top-touch``
+     - ``5_4_touch.odb`` and its parasitics: every cell that overlaps
+       another is placed among the locked rest, the driver of each pin
+       over its slew limit on the extracted wires is resized, and the
+       changed nets are routed again
    * - ``make top-final``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.gds``,
        with the rows filled and the tile's layout merged

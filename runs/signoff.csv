@@ -10,11 +10,11 @@ svb,core_area_um2,106997
 svb,die_area_um2,106997
 svb,excepted_endpoints,2000
 svb,exceptions,11
-svb,hold_slack_ns,-0.001525
+svb,hold_slack_ns,0.002491
 svb,max_delays_ns,0.943
 svb,period_ns,0.943
 svb,power_mw,149.241
-svb,setup_slack_ns,-0.008756
+svb,setup_slack_ns,0.013845
 svb,synth_cells,25114
 svb,timed_endpoints,34434
 svb,wire_length_um,430949
