@@ -15,8 +15,10 @@ folder. The hand-off views, the outline, the pins and the supply grid, the
 sign-off figures, the static drop, the power, flat timing, the layout and
 scan checks and the comparison of the tiles' models below are all from that
 run. Figures that rest on the SRAM's abstract or on its typical-only timing
-are marked as estimates. Release 1.1's layout is not signed off yet, so
-every figure of this page is release 1.0's unless it names another run.
+are marked as estimates. Release 1.1's layout (run make-signoff-9) keeps
+release 1.0's outline, pins, supply grid and tile but is not released yet;
+its own figures are in the next section, and every other figure of this
+page is release 1.0's unless it names another run.
 
 Release 1.1
 -----------
@@ -29,12 +31,16 @@ with ``core_rst_n`` itself, so no beat is taken that is then lost and no
 valid is high while ``core_rst_n`` is low (interface guide, Resets). The
 ports, their pins, the outline, the supply grid, the tile and the tile's
 views are those of release 1.0. The top is placed, clocked and routed again
-from its changed RTL by the same flow. Its first full run (make-signoff-8)
-kept the pins, outline and supply grid of release 1.0 and met setup and
-hold at every corner (+4.3 ps at SS, +7.8 ps at FF), and flat timing
-passes with a skew across the block of 98.5 ps at SS and 77.9 ps at FF,
-but its sign-off fails on one slew pin, one port register's skew, one
-clock pin's slew and two crossings, so it gives no views yet.
+from its changed RTL by the same flow, with the mends listed in the README.
+Run make-signoff-9 built its layout. The tile passes its sign-off; the
+top passes every check of its sign-off but the record of endpoints under
+exceptions (2,004 against the 2,000 recorded), so release 1.1 is not cut
+and gives no views yet. The top's setup is +13.8 ps at SS and its hold
++2.5 ps at FF, port skew 39.1 ps at SS, clock slew 49.8 ps at TT, power
+150.1 mW at TT. Flat timing of that layout fails on hold at FF from the weight inputs
+(-5.1 ps, ``weight_tdata[110]``), counted from the whole block's mean clock
+arrival, which the tiles put 18.4 ps before the top's at FF; its skew
+across the block is 99.7 ps at SS and 88.0 ps at FF.
 
 Outline
 -------

@@ -122,3 +122,8 @@ make-signoff-7,detailed route,-18.8,-134.9,-10.0,,0,
 make-signoff-7,routed repair (first round; stopped),3.1,0.0,1.3,,0,
 make-signoff-8,routed repair,4.3,0.0,6.9,,0,
 make-signoff-8,sign-off,4.3,0.0,7.8,,0,106997
+make-signoff-9,tree,-42.6,-126.1,3.7,,,
+make-signoff-9,global route,2.6,0.0,1.3,,,
+make-signoff-9,detailed route,5.0,0.0,-12.8,,0,
+make-signoff-9,routed repair,12.6,0.0,2.0,,1,
+make-signoff-9,touch-up,12.9,0.0,2.5,,0,

@@ -10,17 +10,19 @@ the depth of the accepted path and the bonus token. It is built for ASAP7 at
 a hardened tile `svb_tile`, each with two node rows, and eight
 `fakeram7_256x256` banks.
 
-![Routed top of release 1.1 (run make-signoff-9, commit e54e10e): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/make-signoff-9.png)
+![Routed top of release 1.1's layout (run make-signoff-9, commit ac3720d, not yet released): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/make-signoff-9.png)
 
 ## Status
 
-**Release 1.1 is commit e54e10e (run make-signoff-9), and it is the latest
-release.** Release 1.0 is commit 549dd4a (run make-signoff-6) and is rebuilt
-from its own commit (`git checkout 549dd4a && make signoff`).
+**Release 1.0 is commit 549dd4a (run make-signoff-6), and it is still the
+latest release.** It is rebuilt and signed off from its own commit (`git
+checkout 549dd4a && make signoff`). Release 1.1's layout passes every check
+of the top's sign-off but one figure of the record (below), so release 1.1
+is not cut yet.
 
-### Release 1.1
+### Release 1.1 (not yet released)
 
-What changed from release 1.0:
+What changes from release 1.0:
 
 - A node is accepted only if its parent had an output below KEY_LIMIT, that
   is, the parent's argmax is not `0xFFFFF` (interface guide, Accepted-path
@@ -50,16 +52,41 @@ The bench's runs `load_reset` and `reset_outputs` fail on release 1.0's RTL
 and pass on release 1.1's, and so do the `tree` run's LM head passes 10 to
 14 for the accept rule (`doc/verification.rst`, Release 1.1).
 
-Release 1.1's figures come from run make-signoff-9 (record in
-`runs/make-signoff-9.rst`). Its build folder was empty at the start; the
+Release 1.1's layout was built and checked in run make-signoff-9 (record
+in `runs/make-signoff-9.rst`). Its build folder was empty at the start; the
 tile's stages were made at f56e348, the top's up to detailed route at
 548d9ea, its routed repair at 39aa29c and its touch-up, final database and
-GDS at 19e2619, all with the same stage inputs as e54e10e, and `make
-signoff` at e54e10e then found every stage up to date and ran the sign-off
-steps. It is therefore not one command from an empty folder, as release
-1.0's run was.
+GDS at 19e2619, all with the same stage inputs as ac3720d, and `make
+signoff` at ac3720d then found every stage up to date and ran the sign-off
+steps:
 
-RESULTS_11
+- `svb_tile`: SIGNOFF PASS, 28 passed (and `--release` SIGNOFF PASS, 28
+  passed, at 548d9ea); its databases are byte for byte release 1.0's.
+- `svb`: SIGNOFF FAIL, 29 passed; failed: record. The one miss is the
+  recorded count of endpoints under exceptions: 2,004 against the 2,000 of
+  release 1.0, where the check allows no change. The bound on `core_rst_n`
+  now also reaches the stream gates of release 1.1 (which endpoints make
+  the four was not read out); the new count is recorded in
+  `runs/signoff.csv` after the run. Setup +13.8 ps at
+  SS, +128.0 ps at TT, +191.4 ps at FF; hold +2.5 ps at FF, +14.8 ps at TT,
+  +22.5 ps at SS, the same in shift; port skew 39.1 ps at SS against
+  47.15; clock slew 49.8 ps at TT against 60; no pin over its slew limit;
+  power 150.1 mW at TT; static drop 0.47%; 25,101 cells after synthesis;
+  DRC (sampled windows), LVS, routing, equivalence, RTL, gate simulation,
+  bench, coverage (100% lines, 98.6% branches), mutants and crossings pass.
+- Flat timing FAILED: hold at FF in func -5.1 ps (total -54.3 ps) from
+  `weight_tdata[110]` into `u_feeder.in_data[110]`. Flat timing counts the
+  input budgets from the mean clock arrival of the whole block, which at FF
+  came 18.4 ps before the top's own (447.4 against 465.8 ps), since the
+  tiles run early at FF; the flow repairs the scan, activation and
+  ready inputs for hold with 20 ps of margin for this, but not the weight
+  inputs. Setup +13.8 ps at SS; skew across the block 99.7 ps at SS
+  (limit 100) and 88.0 ps at FF, each tile 59.6 and 36.3 ps. The layout
+  check of the top passed; the later steps (the tile's layout check, scan
+  shift, reset, latency and the hand-off views) were still running when
+  this was written and are not reported here.
+
+Release 1.1 is cut only by a `make signoff` that passes every step.
 
 ### Release 1.0
 
@@ -130,10 +157,18 @@ mutants, both levels from synthesis to GDS with their whole sign-off
 block, the layout, scan, reset and latency checks, and the hand-off views
 with the integration notes (`doc/integration.rst`). For release 1.1: the
 RTL of both changes with their bench runs, the corrected interface guide,
-the crossing waiver and the skew verdict of flat timing.
+the crossing waiver, the skew verdict of flat timing, the hand-off SDC
+comparison, and a layout of the top that passes every check of its
+sign-off but the record figure (make-signoff-9).
 
 Open:
 
+- Release 1.1 is not cut: in make-signoff-9 the top's sign-off failed on
+  the recorded count of endpoints under exceptions alone, and flat timing
+  failed on hold at FF from the weight inputs (-5.1 ps, above). The next
+  layout needs the weight inputs' hold repaired against the block's mean
+  as the other inputs are, and a skew across the block at SS further from
+  its limit than 99.7 ps.
 - The result-stream limit below K = 128 (above), in `signoff/pending`.
 - The weight inputs' setup margin at SS is small: 6.9 ps in sign-off and
   6.7 ps in flat timing, against the 470 ps budget outside the block.
