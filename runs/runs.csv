@@ -127,3 +127,4 @@ make-signoff-9,global route,2.6,0.0,1.3,,,
 make-signoff-9,detailed route,5.0,0.0,-12.8,,0,
 make-signoff-9,routed repair,12.6,0.0,2.0,,1,
 make-signoff-9,touch-up,12.9,0.0,2.5,,0,
+make-signoff-9,sign-off,13.8,0.0,2.5,,0,106997

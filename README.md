@@ -61,7 +61,9 @@ signoff` at ac3720d then found every stage up to date and ran the sign-off
 steps:
 
 - `svb_tile`: SIGNOFF PASS, 28 passed (and `--release` SIGNOFF PASS, 28
-  passed, at 548d9ea); its databases are byte for byte release 1.0's.
+  passed, at 548d9ea); its final database and slow timing view have the
+  same SHA-256 as those of the tile built at fc552a2 from release 1.0's
+  tile inputs.
 - `svb`: SIGNOFF FAIL, 29 passed; failed: record. The one miss is the
   recorded count of endpoints under exceptions: 2,004 against the 2,000 of
   release 1.0, where the check allows no change. The bound on `core_rst_n`
