@@ -171,9 +171,12 @@ The project's own checks
        hold +22.5 ps at SS; skew across the block 99.7 ps at SS and 88.0 ps
        at FF (limit 100), each tile 59.6 and 36.3 ps (limit 80)
      - 401
-   * - top-check
+   * - top-check, tile-check
      - pass
-     - 8
+     - 8, 51
+   * - tile-scan-final
+     - pass (4 chains)
+     - 60
 
 Flat timing counts the input budgets from the mean clock arrival of the
 whole block. At FF that mean was 447.4 ps, 18.4 ps before the top's own
@@ -182,9 +185,9 @@ their means. The flow repairs hold on the scan, activation and ready
 inputs against an arrival 20 ps earlier than the SDC's for this reason,
 but leaves the weight inputs out (their setup at SS was the open miss of
 earlier layouts); this layout's weight inputs met hold by +2.5 ps in
-sign-off and missed by 5.1 ps flat. The remaining steps (tile-check,
-tile-scan-final, top-scan-final, reset-x, latency, handoff) were still
-running when this record was written at 10:31 UTC and are not reported.
+sign-off and missed by 5.1 ps flat. The remaining steps (top-scan-final,
+reset-x, latency, handoff) were still running when this record was
+written at 10:34 UTC and are not reported.
 
 What follows
 ------------
