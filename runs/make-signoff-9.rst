@@ -192,8 +192,9 @@ written at 10:34 UTC and are not reported.
 What follows
 ------------
 
-* Record the endpoint count (2,004) in ``runs/signoff.csv`` from this
-  layout.
+* The endpoint count (2,004) is recorded in ``runs/signoff.csv`` from this
+  layout's final database (``signoff run --record --only exceptions``,
+  after the run).
 * Repair the weight inputs' hold with the same margin as the other inputs,
   now that setup at SS has +13.8 ps, and keep the block's skew at SS
   further from 100 ps.
