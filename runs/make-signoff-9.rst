@@ -174,9 +174,12 @@ The project's own checks
    * - top-check, tile-check
      - pass
      - 8, 51
-   * - tile-scan-final
-     - pass (4 chains)
-     - 60
+   * - tile-scan-final, top-scan-final
+     - PASS 4 chains, 3,283 flops; PASS 40 chains, 32,922 flops
+     - 60, 238
+   * - reset-x, latency
+     - pass
+     - 7, 3
 
 Flat timing counts the input budgets from the mean clock arrival of the
 whole block. At FF that mean was 447.4 ps, 18.4 ps before the top's own
@@ -185,9 +188,8 @@ their means. The flow repairs hold on the scan, activation and ready
 inputs against an arrival 20 ps earlier than the SDC's for this reason,
 but leaves the weight inputs out (their setup at SS was the open miss of
 earlier layouts); this layout's weight inputs met hold by +2.5 ps in
-sign-off and missed by 5.1 ps flat. The remaining steps (top-scan-final,
-reset-x, latency, handoff) were still running when this record was
-written at 10:34 UTC and are not reported.
+sign-off and missed by 5.1 ps flat. The hand-off step was still running
+when this record was written at 10:40 UTC and is not reported.
 
 What follows
 ------------

@@ -84,9 +84,9 @@ steps:
   ready inputs for hold with 20 ps of margin for this, but not the weight
   inputs. Setup +13.8 ps at SS; skew across the block 99.7 ps at SS
   (limit 100) and 88.0 ps at FF, each tile 59.6 and 36.3 ps. The layout
-  checks of both levels and the tile's scan shift passed; the top's scan
-  shift, reset, latency and the hand-off views were still running when
-  this was written and are not reported here.
+  checks of both levels, the scan shift (4 and 40 chains, 32,922 flops),
+  the four-state reset and the latency check passed; the hand-off step was
+  still running when this was written and is not reported here.
 
 Release 1.1 is cut only by a `make signoff` that passes every step.
 
