@@ -188,8 +188,8 @@ their means. The flow repairs hold on the scan, activation and ready
 inputs against an arrival 20 ps earlier than the SDC's for this reason,
 but leaves the weight inputs out (their setup at SS was the open miss of
 earlier layouts); this layout's weight inputs met hold by +2.5 ps in
-sign-off and missed by 5.1 ps flat. The hand-off step was still running
-when this record was written at 10:40 UTC and is not reported.
+sign-off and missed by 5.1 ps flat. The hand-off step was stopped
+unfinished at 10:41 UTC, so the run wrote no hand-off views.
 
 What follows
 ------------

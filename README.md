@@ -86,7 +86,7 @@ steps:
   (limit 100) and 88.0 ps at FF, each tile 59.6 and 36.3 ps. The layout
   checks of both levels, the scan shift (4 and 40 chains, 32,922 flops),
   the four-state reset and the latency check passed; the hand-off step was
-  still running when this was written and is not reported here.
+  stopped unfinished at 10:41 UTC, so the run wrote no hand-off views.
 
 Release 1.1 is cut only by a `make signoff` that passes every step.
 
