@@ -416,6 +416,106 @@ proc remove_late_skew_stages {limit} {
     return [lsort -unique $nets]
 }
 
+# Tiles whose clock pins the routed trunk reaches early
+# The tree balances the tiles' branches on placement estimates. In
+# make-signoff-9 the tiles' leads there spread 12.8 ps at SS, with every
+# tile's last trim stage already the slowest buffer, and after routing
+# their clock pins spread from 506.0 to 521.3 ps at SS: the three earliest
+# tiles' first registers set the low end of the skew across the block
+# (99.7 ps against 100 in flat timing), and at FF the tiles' registers came
+# 17 to 26 ps before the top's mean, which moves flat timing's reference
+# register for the port budgets. A tile whose clock pin arrives more than
+# the given time before the latest tile's at SS on the extracted wires
+# gets a BUFx2 stage before its last trim stage, beside it, where the
+# wires are short; the stage stays only if it at least halves the tile's
+# distance from the latest, and it is kept from repair. On that layout's
+# detailed route, the stage added 17.0 to 17.2 ps at SS.
+proc tile_clock_arrival {iterm} {
+    # Arrivals are read from the search as it stands: bring it up to date
+    # after the change first.
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin "[[$iterm getInst] getName]/core_clk"]
+    return [clock_arrival_slow $pin]
+}
+proc delay_early_tiles {threshold} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match u_tile_* [$inst getName]]} {
+            lappend pins [$inst findITerm core_clk]
+        }
+    }
+    if {[llength $pins] != 8} {
+        error "eco: [llength $pins] tile clock pins found, not 8"
+    }
+    set arrivals {}
+    foreach iterm $pins {
+        dict set arrivals $iterm [tile_clock_arrival $iterm]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set nets {}
+    set added 0
+    foreach iterm $pins {
+        set tile [[$iterm getInst] getName]
+        set before [dict get $arrivals $iterm]
+        set gap [expr {($latest - $before) * 1e12}]
+        if {$gap < $threshold} {
+            continue
+        }
+        set trim [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match *_trim_* [$trim getName]]} {
+            puts "eco: $tile is driven by [$trim getName], not a trim stage, and is left"
+            continue
+        }
+        set trim_input [$trim findITerm A]
+        set input [$trim_input getNet]
+        # The tree's nets and stages are kept from repair, which the
+        # database also holds against any change of their pins: the marks
+        # are lifted for the change and put back.
+        set kept_net [$input isDoNotTouch]
+        set kept_trim [$trim isDoNotTouch]
+        $input setDoNotTouch 0
+        $trim setDoNotTouch 0
+        set name clock_delay_$tile
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+        set output [odb::dbNet_create $::block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        $trim_input disconnect
+        $trim_input connect $output
+        [$buffer findITerm Y] connect $output
+        lassign [$trim getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        connect_supplies
+        set after [tile_clock_arrival $iterm]
+        set delay [expr {($after - $before) * 1e12}]
+        if {abs($gap - $delay) > $gap / 2} {
+            $trim_input disconnect
+            $trim_input connect $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            $input setDoNotTouch $kept_net
+            $trim setDoNotTouch $kept_trim
+            puts [format "eco: %s's clock pin %.1f ps before the latest tile's at SS; a stage of %.1f ps was tried and taken out" $tile $gap $delay]
+            continue
+        }
+        $input setDoNotTouch $kept_net
+        $trim setDoNotTouch $kept_trim
+        $buffer setDoNotTouch 1
+        $output setDoNotTouch 1
+        lappend nets $input $output
+        incr added
+        puts [format "eco: %s's clock pin %.1f ps before the latest tile's at SS, %s adds %.1f ps" $tile $gap $name $delay]
+    }
+    set after {}
+    foreach iterm $pins {
+        lappend after [expr {[tile_clock_arrival $iterm] * 1e12}]
+    }
+    puts [format "eco: %d tiles delayed, tile clock pins %.1f to %.1f ps at SS" $added \
+        [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+    return $nets
+}
+
 report_stage eco-start
 report_port_skew eco-start
 report_clock_arrivals eco-start
@@ -479,10 +579,14 @@ apply_scan_hold_margin
 set guard 2
 set rehooked {}
 for {set round 1} {$round <= 1} {incr round} {
-    set routed [record_cells]
     global_route -start_incremental
     set rehooked [remove_late_skew_stages 45.0]
     set rehooked [concat $rehooked [rehook_port_registers [port_registers_over 10]]]
+    # The cells are recorded once the late stages are gone: recorded
+    # before, in make-signoff-9, the four stages that skew_late_captures
+    # made below took the names of four that had been taken out, were taken
+    # for routed cells and were held unlegalised over four registers.
+    set routed [record_cells]
     report_clock_arrivals eco-clocks
     # The repair times the nets that it changes on global-route estimates
     # and the others on the extracted wires. Without an estimate set, it
@@ -522,6 +626,12 @@ for {set round 1} {$round <= 1} {incr round} {
     # repair estimated +8.2 ps of setup at SS where the extraction then gave
     # -1.7 ps, on the feeder's mask rows, whose own paths had time to spare.
     skew_late_captures 15
+    # The tiles are balanced here, beside the other clock stages of the
+    # round. Their new nets have no global route yet: before the estimate
+    # from global routes they stopped it (EST-0005), and between it and
+    # repair_design, repair_design (EST-0104).
+    set rehooked [concat $rehooked [delay_early_tiles 8.0]]
+    report_clock_arrivals eco-tiles
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 8
     report_stage eco-repaired-$round

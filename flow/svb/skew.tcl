@@ -6,18 +6,21 @@
 # top-route-4 it found -24.5 ps of hold at FF in shift mode from
 # scan_in[33], where sign-off with the tiles' models found -6.6 ps, and on
 # top-eco-2 -9.4 ps at FF in shift mode from act_tdata[25], where sign-off
-# found at least +1.0 ps. The flow therefore repairs the scan inputs and the
-# activation, result-ready and accept-ready inputs against a minimum arrival
-# 20 ps earlier than the SDC's. The weight inputs are left out: their
-# setup at SS is the open miss, and hold buffers on them cost setup
-# (top-grt-8). This only tightens the flow's target.
+# found at least +1.0 ps. The flow therefore repairs the scan inputs and
+# every stream input against a minimum arrival 20 ps earlier than the SDC's.
+# The weight inputs were left out while their setup at SS was the open
+# miss (hold buffers on them cost setup, top-grt-8); in make-signoff-9 they
+# met setup by +12.9 ps at SS, and flat timing failed hold at FF by 5.1 ps
+# from weight_tdata[110], where sign-off found +11.6 ps (57 endpoints of
+# weight-input paths had less than 20 ps), so they take the margin too.
+# This only tightens the flow's target.
 proc apply_scan_hold_margin {} {
     set margin 20
     set_input_delay {*}$::core_outside -min -add_delay -$margin $::core_scan_in
     set_input_delay {*}$::apb_outside -min -add_delay -$margin $::apb_scan_in
     set_input_delay {*}$::core_outside -min -add_delay -$margin \
-        [concat $::act_inputs $::res_inputs $::accept_inputs]
-    puts "skew: scan, activation, result-ready and accept-ready inputs repaired for hold against a minimum arrival of -$margin ps"
+        [concat $::weight_inputs $::act_inputs $::res_inputs $::accept_inputs]
+    puts "skew: scan and stream inputs repaired for hold against a minimum arrival of -$margin ps"
 }
 
 # Move a late capture register's clock towards the mean
