@@ -312,7 +312,10 @@ Each stage reads the database of the one before and writes its own under
        the cells it changes to 240 ps on estimated wires, and a load of a
        port buffer (kept from repair) gets a BUFx4 halfway along its wire.
        A useful-skew stage whose registers arrive more than 45 ps after the
-       mean at SS is taken out first.
+       mean at SS is taken out first. In the first round, a tile whose
+       clock pin arrives more than 8 ps before the latest tile's at SS gets
+       a BUFx2 stage before its last trim stage, kept where it at least
+       halves the gap.
    * - ``make top-touch``
      - ``5_4_touch.odb`` and its parasitics: every cell that overlaps
        another is placed among the locked rest, the driver of each pin
