@@ -559,8 +559,8 @@ if {[llength $widened] > 0} {
     report_stage eco-clock
 }
 
-# Repair the scan and stream inputs' hold with margin
-apply_scan_hold_margin
+# Repair the scan and stream inputs' hold with margin, the weight inputs too
+apply_scan_hold_margin weights
 
 # Repair once, then route the changed cells' nets again
 # The repair records the routed cells, repairs slew, setup and hold on the

@@ -7,20 +7,29 @@
 # scan_in[33], where sign-off with the tiles' models found -6.6 ps, and on
 # top-eco-2 -9.4 ps at FF in shift mode from act_tdata[25], where sign-off
 # found at least +1.0 ps. The flow therefore repairs the scan inputs and
-# every stream input against a minimum arrival 20 ps earlier than the SDC's.
-# The weight inputs were left out while their setup at SS was the open
-# miss (hold buffers on them cost setup, top-grt-8); in make-signoff-9 they
-# met setup by +12.9 ps at SS, and flat timing failed hold at FF by 5.1 ps
-# from weight_tdata[110], where sign-off found +11.6 ps (57 endpoints of
-# weight-input paths had less than 20 ps), so they take the margin too.
-# This only tightens the flow's target.
-proc apply_scan_hold_margin {} {
+# the stream inputs against a minimum arrival 20 ps earlier than the SDC's.
+# The weight inputs take the margin only in the routed repair, with the
+# argument weights. In make-signoff-9 they met setup by +12.9 ps at SS, and
+# flat timing failed hold at FF by 5.1 ps from weight_tdata[110], where
+# sign-off found +11.6 ps (57 endpoints of weight-input paths had less than
+# 20 ps). With the margin in global route as well, on the first layout of
+# ccb07b0, that stage put a hold buffer on weight_tvalid's input net, ahead
+# of the feeder's control registers, and left setup at SS at -19.7 ps,
+# against +2.6 ps without; a repair on the extracted wires of make-signoff-9's
+# detailed route with the margin estimated +12.6 ps of setup at SS. This
+# only tightens the flow's target.
+proc apply_scan_hold_margin {{weights ""}} {
     set margin 20
+    set streams [concat $::act_inputs $::res_inputs $::accept_inputs]
+    if {$weights eq "weights"} {
+        set streams [concat $::weight_inputs $streams]
+    } elseif {$weights ne ""} {
+        error "skew: apply_scan_hold_margin takes weights or nothing, not '$weights'"
+    }
     set_input_delay {*}$::core_outside -min -add_delay -$margin $::core_scan_in
     set_input_delay {*}$::apb_outside -min -add_delay -$margin $::apb_scan_in
-    set_input_delay {*}$::core_outside -min -add_delay -$margin \
-        [concat $::weight_inputs $::act_inputs $::res_inputs $::accept_inputs]
-    puts "skew: scan and stream inputs repaired for hold against a minimum arrival of -$margin ps"
+    set_input_delay {*}$::core_outside -min -add_delay -$margin $streams
+    puts "skew: scan and stream inputs repaired for hold against a minimum arrival of -$margin ps[expr {$weights eq "" ? ", the weight inputs left out" : ""}]"
 }
 
 # Move a late capture register's clock towards the mean
