@@ -8,28 +8,35 @@
 # top-eco-2 -9.4 ps at FF in shift mode from act_tdata[25], where sign-off
 # found at least +1.0 ps. The flow therefore repairs the scan inputs and
 # the stream inputs against a minimum arrival 20 ps earlier than the SDC's.
-# The weight inputs take the margin only in the routed repair, with the
-# argument weights. In make-signoff-9 they met setup by +12.9 ps at SS, and
-# flat timing failed hold at FF by 5.1 ps from weight_tdata[110], where
-# sign-off found +11.6 ps (57 endpoints of weight-input paths had less than
-# 20 ps). With the margin in global route as well, on the first layout of
-# ccb07b0, that stage put a hold buffer on weight_tvalid's input net, ahead
-# of the feeder's control registers, and left setup at SS at -19.7 ps,
-# against +2.6 ps without; a repair on the extracted wires of make-signoff-9's
-# detailed route with the margin estimated +12.6 ps of setup at SS. This
-# only tightens the flow's target.
+# The weight inputs take a margin of their own, in the routed repair only
+# (argument weights). In make-signoff-9 they met setup by +12.9 ps at SS,
+# and flat timing failed hold at FF by 5.1 ps from weight_tdata[110], where
+# sign-off found +11.6 ps: flat timing's reference sat 18.4 ps before the
+# top's mean at FF. With the repair's own 8 ps of hold margin, 12 ps more
+# keeps them 20 ps over sign-off's hold, 57 endpoints to repair there. With
+# 20 ps in global route as well, on the first layout of ccb07b0, that stage
+# put a hold buffer on weight_tvalid's input net, ahead of the feeder's
+# control registers, and left setup at SS at -19.7 ps, against +2.6 ps
+# without; with 20 ps in the routed repair alone, tried on make-signoff-9's
+# detailed route, the first round found 283 endpoints to repair for hold
+# (154 without), put in 133 hold buffers (94) and its route stood at 1,906
+# markers after ten passes, where make-signoff-9's reached none. This only
+# tightens the flow's target.
 proc apply_scan_hold_margin {{weights ""}} {
     set margin 20
-    set streams [concat $::act_inputs $::res_inputs $::accept_inputs]
-    if {$weights eq "weights"} {
-        set streams [concat $::weight_inputs $streams]
-    } elseif {$weights ne ""} {
-        error "skew: apply_scan_hold_margin takes weights or nothing, not '$weights'"
-    }
+    set weight_margin 12
     set_input_delay {*}$::core_outside -min -add_delay -$margin $::core_scan_in
     set_input_delay {*}$::apb_outside -min -add_delay -$margin $::apb_scan_in
-    set_input_delay {*}$::core_outside -min -add_delay -$margin $streams
-    puts "skew: scan and stream inputs repaired for hold against a minimum arrival of -$margin ps[expr {$weights eq "" ? ", the weight inputs left out" : ""}]"
+    set_input_delay {*}$::core_outside -min -add_delay -$margin \
+        [concat $::act_inputs $::res_inputs $::accept_inputs]
+    if {$weights eq "weights"} {
+        set_input_delay {*}$::core_outside -min -add_delay -$weight_margin $::weight_inputs
+        puts "skew: scan and stream inputs repaired for hold against a minimum arrival of -$margin ps, the weight inputs -$weight_margin ps"
+    } elseif {$weights eq ""} {
+        puts "skew: scan and stream inputs repaired for hold against a minimum arrival of -$margin ps, the weight inputs left out"
+    } else {
+        error "skew: apply_scan_hold_margin takes weights or nothing, not '$weights'"
+    }
 }
 
 # Move a late capture register's clock towards the mean
