@@ -416,6 +416,123 @@ proc remove_late_skew_stages {limit} {
     return [lsort -unique $nets]
 }
 
+# Leaf trim stages before the weight inputs' capture registers
+# Flat timing counts the input budgets from the whole block's mean clock
+# arrival, which the tiles put 18.4 ps before the top's at FF in
+# make-signoff-9, and it failed hold from weight_tdata[110] there by 5.1 ps.
+# On that layout's detailed route, 78 of the 84 weight-input endpoints with
+# less than 22 ps of hold at FF were the feeder's input data and key
+# registers, clocked 14.0 to 24.3 ps after the top's mean at SS and 7.8 to
+# 14.3 ps at FF behind the tree's leaf trim stages, with at least 103.9 ps
+# of setup at SS. Hold buffers for them stand in the input band by the
+# weight pins, and with a 12 ps hold margin on the weight inputs the routed
+# repair's route there still had 86 markers after 17 passes
+# (make-signoff-10). A leaf trim stage that clocks such a register (hold at
+# FF under the given limit) is taken out instead, so its registers are
+# clocked from its input net, as long as each of its registers then keeps
+# the given setup at SS and stays within 37 ps of the mean at both corners;
+# otherwise the stage is put back.
+# The timing pin of a cell's pin, whose database name may or may not carry
+# the escapes of the timing name
+proc timing_pin {inst_name pin_name} {
+    foreach name [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
+        set pin [sta::find_pin "$name/$pin_name"]
+        if {$pin ne "NULL" && $pin ne ""} {
+            return $pin
+        }
+    }
+    error "eco: no timing pin for $inst_name/$pin_name"
+}
+proc register_data_pins {insts} {
+    set pins {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$iterm isInputSignal] && [$mterm getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+                lappend pins [timing_pin [$inst getName] [$mterm getName]]
+            }
+        }
+    }
+    return $pins
+}
+proc remove_weight_leaf_trims {hold_limit setup_floor} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set stages {}
+    foreach path [find_timing_paths -path_delay min -from $::weight_inputs -group_path_count 100000 \
+                      -endpoint_path_count 1 -scenes fast] {
+        if {[$path slack] >= $hold_limit * 1e-12} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [[$path pin] instance]]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set stage [[[$clock getNet] getFirstOutput] getInst]
+        if {[string match clock_leaf_trim_* [$stage getName]]} {
+            dict set stages [$stage getName] $stage
+        }
+    }
+    set nets {}
+    set removed 0
+    dict for {stage_name stage} $stages {
+        set input [[$stage findITerm A] getNet]
+        set output [[$stage findITerm Y] getNet]
+        set marks [list [$input isDoNotTouch] [$output isDoNotTouch] [$stage isDoNotTouch]]
+        $input setDoNotTouch 0
+        $output setDoNotTouch 0
+        $stage setDoNotTouch 0
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        sta::worst_slack_cmd max
+        set worst_setup 1
+        set paths [find_timing_paths -to [register_data_pins [lmap iterm $loads {$iterm getInst}]] \
+                       -path_delay max -scenes slow -group_path_count 1]
+        foreach path $paths {
+            set worst_setup [expr {min($worst_setup, [$path slack])}]
+        }
+        set farthest 0.0
+        foreach iterm $loads {
+            set pin [timing_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            foreach corner {slow fast} {
+                set offset [expr {([dict get $arrival core_clk $corner] - [dict get $means $corner]) * 1e12}]
+                set farthest [expr {max($farthest, abs($offset))}]
+            }
+        }
+        if {$worst_setup < $setup_floor * 1e-12 || $farthest > $::port_skew_limit - 10} {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            lassign $marks input_mark output_mark stage_mark
+            $input setDoNotTouch $input_mark
+            $output setDoNotTouch $output_mark
+            $stage setDoNotTouch $stage_mark
+            puts [format "eco: %s kept: without it its registers would have %.1f ps of setup at SS and be up to %.1f ps from the mean" \
+                $stage_name [expr {$worst_setup * 1e12}] $farthest]
+            continue
+        }
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+        $input setDoNotTouch [lindex $marks 0]
+        lappend nets $input
+        incr removed
+        puts [format "eco: %s taken out before %d registers, setup %.1f ps at SS, at most %.1f ps from the mean" \
+            $stage_name [llength $loads] [expr {$worst_setup * 1e12}] $farthest]
+    }
+    puts "eco: $removed of [dict size $stages] leaf trim stages before weight-input captures taken out"
+    return [lsort -unique $nets]
+}
+
 # Tiles whose clock pins the routed trunk reaches early
 # The tree balances the tiles' branches on placement estimates. In
 # make-signoff-9 the tiles' leads there spread 12.8 ps at SS, with every
@@ -559,8 +676,8 @@ if {[llength $widened] > 0} {
     report_stage eco-clock
 }
 
-# Repair the scan and stream inputs' hold with margin, the weight inputs too
-apply_scan_hold_margin weights
+# Repair the scan and stream inputs' hold with margin
+apply_scan_hold_margin
 
 # Repair once, then route the changed cells' nets again
 # The repair records the routed cells, repairs slew, setup and hold on the
@@ -582,6 +699,7 @@ for {set round 1} {$round <= 1} {incr round} {
     global_route -start_incremental
     set rehooked [remove_late_skew_stages 45.0]
     set rehooked [concat $rehooked [rehook_port_registers [port_registers_over 10]]]
+    set rehooked [concat $rehooked [remove_weight_leaf_trims 22.0 40.0]]
     # The cells are recorded once the late stages are gone: recorded
     # before, in make-signoff-9, the four stages that skew_late_captures
     # made below took the names of four that had been taken out, were taken

@@ -7,36 +7,22 @@
 # scan_in[33], where sign-off with the tiles' models found -6.6 ps, and on
 # top-eco-2 -9.4 ps at FF in shift mode from act_tdata[25], where sign-off
 # found at least +1.0 ps. The flow therefore repairs the scan inputs and
-# the stream inputs against a minimum arrival 20 ps earlier than the SDC's.
-# The weight inputs take a margin of their own, in the routed repair only
-# (argument weights). In make-signoff-9 they met setup by +12.9 ps at SS,
-# and flat timing failed hold at FF by 5.1 ps from weight_tdata[110], where
-# sign-off found +11.6 ps: flat timing's reference sat 18.4 ps before the
-# top's mean at FF. With the repair's own 8 ps of hold margin, 12 ps more
-# keeps them 20 ps over sign-off's hold, 57 endpoints to repair there. With
-# 20 ps in global route as well, on the first layout of ccb07b0, that stage
-# put a hold buffer on weight_tvalid's input net, ahead of the feeder's
-# control registers, and left setup at SS at -19.7 ps, against +2.6 ps
-# without; with 20 ps in the routed repair alone, tried on make-signoff-9's
-# detailed route, the first round found 283 endpoints to repair for hold
-# (154 without), put in 133 hold buffers (94) and its route stood at 1,906
-# markers after ten passes, where make-signoff-9's reached none. This only
-# tightens the flow's target.
-proc apply_scan_hold_margin {{weights ""}} {
+# the activation, result-ready and accept-ready inputs against a minimum
+# arrival 20 ps earlier than the SDC's. The weight inputs are left out. Hold
+# buffers on them cost setup (top-grt-8; on the first layout of ea712ab,
+# the margin in global route left setup at SS at -19.7 ps) and stand in the
+# input band by the weight pins, where the routed repair's route did not
+# clear its markers with 20 ps (top-eco-5) or 12 ps (make-signoff-10) on
+# them. The routed repair instead takes out the leaf trim stages before the
+# weight inputs' capture registers (eco.tcl). This only tightens the flow's
+# target.
+proc apply_scan_hold_margin {} {
     set margin 20
-    set weight_margin 12
     set_input_delay {*}$::core_outside -min -add_delay -$margin $::core_scan_in
     set_input_delay {*}$::apb_outside -min -add_delay -$margin $::apb_scan_in
     set_input_delay {*}$::core_outside -min -add_delay -$margin \
         [concat $::act_inputs $::res_inputs $::accept_inputs]
-    if {$weights eq "weights"} {
-        set_input_delay {*}$::core_outside -min -add_delay -$weight_margin $::weight_inputs
-        puts "skew: scan and stream inputs repaired for hold against a minimum arrival of -$margin ps, the weight inputs -$weight_margin ps"
-    } elseif {$weights eq ""} {
-        puts "skew: scan and stream inputs repaired for hold against a minimum arrival of -$margin ps, the weight inputs left out"
-    } else {
-        error "skew: apply_scan_hold_margin takes weights or nothing, not '$weights'"
-    }
+    puts "skew: scan, activation, result-ready and accept-ready inputs repaired for hold against a minimum arrival of -$margin ps"
 }
 
 # Move a late capture register's clock towards the mean
