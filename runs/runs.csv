@@ -131,3 +131,7 @@ make-signoff-9,sign-off,13.8,0.0,2.5,,0,106997
 top-eco-5,global route (weight inputs' margin in it too),-19.7,-166.1,0.5,,,
 top-eco-5,routed repair with 20 ps on the weight inputs (first round as estimated; its route stopped),12.6,0.0,8.0,,1906,
 top-eco-5,tile stages and stage clean-up without repair (route),,,,,0,
+make-signoff-10,tree,-42.6,-126.1,3.7,,,
+make-signoff-10,global route,2.6,0.0,1.3,,,
+make-signoff-10,detailed route,5.0,0.0,-12.8,,0,
+make-signoff-10,routed repair (first round as estimated; its route left 22 markers),12.2,0.0,8.0,,22,

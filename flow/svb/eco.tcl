@@ -420,20 +420,18 @@ proc remove_late_skew_stages {limit} {
 # Flat timing counts the input budgets from the whole block's mean clock
 # arrival, which the tiles put 18.4 ps before the top's at FF in
 # make-signoff-9, and it failed hold from weight_tdata[110] there by 5.1 ps.
-# On that layout's detailed route, 78 of the 84 weight-input endpoints with
-# less than 22 ps of hold at FF were the feeder's input data and key
-# registers, clocked 14.0 to 24.3 ps after the top's mean at SS and 7.8 to
-# 14.3 ps at FF behind the tree's leaf trim stages, with at least 103.9 ps
-# of setup at SS. Hold buffers for them stand in the input band by the
-# weight pins, and with a 12 ps hold margin on the weight inputs the routed
-# repair's route there still had 86 markers after 17 passes
-# (make-signoff-10). A leaf trim stage that clocks such a register (hold at
-# FF under the given limit) is taken out instead, so its registers are
-# clocked from its input net, as long as each of its registers then keeps
-# the given setup at SS and stays within 37 ps of the mean at both corners;
-# otherwise the stage is put back.
-# The timing pin of a cell's pin, whose database name may or may not carry
-# the escapes of the timing name
+# On make-signoff-10's detailed route (timed as make-signoff-9's), 78 of the
+# 84 weight-input endpoints with less than 22 ps of hold at FF were the
+# feeder's input data and key registers, clocked 14.0 to 24.3 ps after the
+# top's mean at SS and 7.8 to 14.3 ps at FF behind the tree's leaf trim
+# stages, with at least 103.9 ps of setup at SS. Hold buffers for them stand
+# among the weight pins: with a 12 ps hold margin on the weight inputs, the
+# routed repair's route ended with 22 markers there (make-signoff-10). A
+# leaf trim stage that clocks such a register (hold at FF under the given
+# limit) is taken out instead, so its registers are clocked from its input
+# net, as long as each of its registers then keeps the given setup at SS
+# and stays within 37 ps of the mean at both corners; otherwise the stage
+# is put back.
 proc timing_pin {inst_name pin_name} {
     foreach name [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
         set pin [sta::find_pin "$name/$pin_name"]

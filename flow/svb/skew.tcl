@@ -12,8 +12,8 @@
 # buffers on them cost setup (top-grt-8; on the first layout of ea712ab,
 # the margin in global route left setup at SS at -19.7 ps) and stand in the
 # input band by the weight pins, where the routed repair's route did not
-# clear its markers with 20 ps (top-eco-5) or 12 ps (make-signoff-10) on
-# them. The routed repair instead takes out the leaf trim stages before the
+# clear its markers with 20 ps (top-eco-5) or 12 ps (22 markers left,
+# make-signoff-10) on them. The routed repair instead takes out the leaf trim stages before the
 # weight inputs' capture registers (eco.tcl). This only tightens the flow's
 # target.
 proc apply_scan_hold_margin {} {

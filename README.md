@@ -42,11 +42,14 @@ What changes from release 1.0:
 - Flow of the top: a leaf trim stage of the tree stands among its registers
   when they lie far from the driver; the routed repair takes out useful-skew
   stages that routing made too late, clocks a port-path register far from
-  the mean from a nearby leaf, holds nets into port buffers out of
-  `repair_design` and checks the slew of its last round's new cells; a
-  touch-up stage (`make top-touch`) places any overlapping cell and mends
-  the last slew pins before the final database. The tile is unchanged, and
-  its databases repeat release 1.0's.
+  the mean from a nearby leaf, takes out the leaf trim stages before the
+  weight inputs' capture registers where their setup allows, delays a tile
+  whose clock pin the routed trunk reaches more than 8 ps before the
+  latest tile's, holds nets into port buffers out of `repair_design` and
+  checks the slew of its last round's new cells; a touch-up stage (`make
+  top-touch`) places any overlapping cell and mends the last slew pins
+  before the final database. The tile is unchanged, and its databases
+  repeat release 1.0's.
 
 The bench's runs `load_reset` and `reset_outputs` fail on release 1.0's RTL
 and pass on release 1.1's, and so do the `tree` run's LM head passes 10 to
@@ -87,6 +90,18 @@ steps:
   checks of both levels, the scan shift (4 and 40 chains, 32,922 flops),
   the four-state reset and the latency check passed; the hand-off step was
   stopped unfinished at 10:41 UTC, so the run wrote no hand-off views.
+
+A second layout (run make-signoff-10, record in `runs/make-signoff-10.rst`)
+was built from an empty build folder with the mends that this calls for
+(the weight inputs' hold, the tiles' balance after routing, the repair's
+record of its cells). Its tile again had release 1.0's SHA-256, and its
+top's placement and tree those of make-signoff-9. It was stopped in the
+routed repair's first route: with 12 ps of hold margin on the weight
+inputs, that route ended its twenty passes with 22 markers, all among
+the weight pins at the west edge, where make-signoff-9's cleared in six. It reached no sign-off step. The mend
+that follows it (f3e812d) clocks the weight inputs' capture registers
+earlier instead of buffering their inputs; it was tried on that run's
+detailed route without a route (`runs/make-signoff-10.rst`).
 
 Release 1.1 is cut only by a `make signoff` that passes every step.
 
@@ -166,11 +181,19 @@ sign-off but the record figure (make-signoff-9).
 Open:
 
 - Release 1.1 is not cut: in make-signoff-9 the top's sign-off failed on
-  the recorded count of endpoints under exceptions alone, and flat timing
-  failed on hold at FF from the weight inputs (-5.1 ps, above). The next
-  layout needs the weight inputs' hold repaired against the block's mean
-  as the other inputs are, and a skew across the block at SS further from
-  its limit than 99.7 ps.
+  the recorded count of endpoints under exceptions alone (2,004 is now
+  recorded), and flat timing failed on hold at FF from the weight inputs
+  (-5.1 ps, above). make-signoff-10's routed repair did not route clean
+  with hold buffers for the weight inputs. The flow at f3e812d takes out
+  the leaf trim stages before their capture registers instead (tried
+  without a route: least weight-input hold at FF 9.4 to 17.7 ps, about
+  2 ps over flat timing's offset), and delays the early tiles (the flow's
+  count of the skew across the block at SS 91.4 to 85.2 ps on the same
+  database). Next: `make signoff` from an empty build folder at that flow
+  (about 5 h 30 min); if flat timing still misses hold from the weight
+  inputs, the six registers not behind a leaf trim stage (`in_mode`,
+  `pass_end`, `word_link`, `in_final`, `state`, `in_last`, 16.2 to
+  21.6 ps of hold at FF in sign-off's terms) are the ones to look at.
 - The result-stream limit below K = 128 (above), in `signoff/pending`.
 - The weight inputs' setup margin at SS is small: 6.9 ps in sign-off and
   6.7 ps in flat timing, against the 470 ps budget outside the block.
@@ -193,12 +216,6 @@ Open:
   input rules, from the all-zero state and from the first cycle of the
   tile's reset (`doc/verification.rst`). Sign-off still counts it as a
   survivor.
-- The routed repair records its cells by name before its first round, and
-  its skew step may make a new useful-skew stage under the name of one that
-  the round took out; the legalisation then leaves the new one where it was
-  made. In make-signoff-9 four such stages stood over registers until the
-  touch-up stage placed them (0.9 um at most). The cause in the repair's
-  script stays, since changing it would change the released flow.
 - Four port-path registers of the loader (`u_loader.bank_data`) are
   36.8 ps from the mean clock arrival at SS by the flow's count, under the
   limit of 47.15 ps, with no leaf near the mean within 40 um.
