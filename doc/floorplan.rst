@@ -312,7 +312,10 @@ Each stage reads the database of the one before and writes its own under
        the cells it changes to 240 ps on estimated wires, and a load of a
        port buffer (kept from repair) gets a BUFx4 halfway along its wire.
        A useful-skew stage whose registers arrive more than 45 ps after the
-       mean at SS is taken out first. In the first round, a tile whose
+       mean at SS is taken out first, and so is a leaf trim stage before a
+       register that captures from a weight input with less than 22 ps of
+       hold at FF, where its registers keep 40 ps of setup at SS and stay
+       within 37 ps of the mean. In the first round, a tile whose
        clock pin arrives more than 8 ps before the latest tile's at SS gets
        a BUFx2 stage before its last trim stage, kept where it at least
        halves the gap.

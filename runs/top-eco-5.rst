@@ -70,3 +70,7 @@ So the tile stages and the re-clocked nets route clean, and the markers
 of the trial above came with its repair, whose hold buffers for the
 weight inputs were the change from make-signoff-9's. 98b7ea5 gives the
 weight inputs 12 ps of margin instead of 20.
+make-signoff-10 then ran with 12 ps, and its route ended with 22 markers
+among the weight pins (``runs/make-signoff-10.rst``); f3e812d takes the
+margin off the weight inputs and takes out the leaf trim stages before
+their capture registers instead.
