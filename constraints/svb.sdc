@@ -126,8 +126,12 @@ if {$sdc_mode ne "shift"} {
     # synchronisers. The same bound holds core_rst_n's path through the
     # stream gates to res_tvalid and accept_valid, with the sink's port
     # budget, so that a fall at the port just after a core_clk edge has the
-    # valids low at the next edge. In functional use they have no hold
-    # check, because they have no clock.
+    # valids low at the next edge, and its path to u_reset.core_rst_low,
+    # which keeps the valids low at the edge after a rise. With all three
+    # paths within one period, the valids are low at every edge from the
+    # one at which the gate first sees the fall to the one at which the
+    # synchronised reset acts, whatever the paths' difference. In functional
+    # use they have no hold check, because they have no clock.
     set_max_delay -ignore_clock_latency 943 -from [get_ports {core_rst_n apb_rst_n}]
     if {$sdc_mode eq "func"} {
         set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

@@ -415,9 +415,9 @@ A core reset alone:
   state, and drops any result or record that has not been transferred,
 * keeps the bank contents but marks the banks invalid, so a load is needed
   before the next pass,
-* discards a commit that no pass has taken (STATUS.COMMIT_PENDING falls a few
-  apb_clk cycles after the core reset acts, even while ``core_rst_n`` is
-  still low),
+* discards a commit that no pass has taken (STATUS.COMMIT_PENDING falls
+  within ten apb_clk cycles after the core reset acts, even while
+  ``core_rst_n`` is still low),
 * discards a COMMIT written while the core domain is still in reset, which
   lasts until ``act_tready`` rises,
 * clears PASS_COUNT, and
@@ -439,8 +439,7 @@ The four handshakes are low at these ``core_clk`` edges:
      - every ``core_clk`` edge from the third after ``core_rst_n`` falls,
        the edge at which the core reset acts
    * - ``res_tvalid``, ``accept_valid``
-     - every ``core_clk`` edge at which ``core_rst_n`` is low, and every
-       edge from the third after the fall on
+     - every ``core_clk`` edge from the first at which ``core_rst_n`` is low
 
 All four stay low until at least 24 ``core_clk`` cycles after ``core_rst_n``
 rises, and ``act_tready`` rises within 32. A beat transferred at the first or
@@ -448,21 +447,19 @@ second edge after the fall is taken before the reset acts. A load word
 transferred there is written to its bank, and a weight beat belongs to the pass
 that the reset then drops.
 
-The two valids are gated by ``core_rst_n`` itself. The path from
-``core_rst_n`` through the gate to these two ports is bounded at one
-``core_clk`` period, the sink's port budget included (330 ps for the result
-stream, 420 ps for the accept record), so a fall that reaches the port just
-after a ``core_clk`` edge has both valids low at the next edge.
+The two valids are gated by ``core_rst_n`` itself, at the edge after it
+rises by a register that samples it, and from then on by the synchronised
+reset. The paths from ``core_rst_n`` to these two ports and to that register
+are bounded at one ``core_clk`` period, the sink's port budget included
+(330 ps for the result stream, 420 ps for the accept record), so a fall that
+reaches the port just after a ``core_clk`` edge has both valids low at the
+next edge, and they stay low until the reset acts, whichever edge its
+synchroniser takes the fall at.
 
 The collector and the accept unit count a transfer by ``res_tready`` and
 ``accept_ready`` alone, so a result beat or record that they count while the
 gate holds its valid low is lost, as the reset that follows drops it anyway.
-This matters only if ``core_rst_n`` is held low for exactly two cycles and
-falls so close to an edge that its synchroniser takes the fall one edge
-late. The reset then acts at the fourth edge, the valids are open again at
-the third, and the beat or record offered there can come after ones that
-were never transferred. Hold ``core_rst_n`` low for at least three cycles
-to avoid this.
+No later beat or record is offered before the reset acts.
 
 An APB reset alone returns every register to its reset value and does not touch
 the core domain. It acts two or three ``apb_clk`` edges after ``apb_rst_n``
@@ -474,10 +471,10 @@ when ``apb_rst_n`` falls is either taken by one pass or withdrawn, and either
 way the pass sees one whole configuration. STATUS.BUSY shows which as soon as
 no earlier pass is running (1 while the pass that took the commit waits for its
 weights), and PASS_COUNT once that pass has ended. STATUS.COMMIT_PENDING reads
-0 after the reset in both cases. If a pass took the commit in the last few
-``core_clk`` cycles before the reset acted, an access that completes in the
-first ``apb_clk`` cycle after the reset ends still reads COMMIT_PENDING as 1,
-and a COMMIT there is refused with ERROR.COMMIT_BUSY. The handshakes between
+0 after the reset in both cases. If a pass took the commit less than six
+``apb_clk`` cycles before an access that completes in the first ``apb_clk``
+cycle after the reset ends, that access can still read COMMIT_PENDING as 1,
+and a COMMIT there can be refused with ERROR.COMMIT_BUSY. The handshakes between
 the domains come back into step without any action.
 
 Where requests meet

@@ -52,6 +52,7 @@ module svb #(
     logic chain_reset;
     logic core_reset;
     logic port_reset;
+    logic valid_reset;
     logic apb_reset;
 
     // Stream handshakes inside the reset gating at the ports
@@ -59,7 +60,6 @@ module svb #(
     logic act_ready;
     logic result_valid;
     logic record_valid;
-    logic streams_open;
 
     // Configuration and status
     logic         commit;
@@ -170,22 +170,22 @@ module svb #(
         .chain_reset (chain_reset),
         .core_reset  (core_reset),
         .port_reset  (port_reset),
+        .valid_reset (valid_reset),
         .apb_reset   (apb_reset)
     );
 
     // Gate the stream handshakes with the resets
     // The units' handshake registers clear only when the synchronised reset
-    // acts, at the third core_clk edge after core_rst_n falls. A ready is
-    // therefore forced low from that edge, and a valid from the fall itself.
-    // The raw reset may reach no register but its synchroniser, so the
-    // collector and the accept unit still see the sinks' own readies, and a
-    // transfer that they count while a valid is held low is dropped by the
-    // reset that follows.
-    assign streams_open = core_rst_n & ~port_reset;
+    // acts, at the third core_clk edge after core_rst_n falls (the fourth if
+    // the synchroniser takes the fall one edge late). A ready is forced low
+    // from that edge. A valid is forced low from the fall itself until the
+    // reset acts, so the collector and the accept unit, which see the sinks'
+    // own readies, can count transfers that the sinks never saw only while
+    // their valids are held low, and the reset then drops what remains.
     assign weight_tready = weight_ready & ~port_reset;
     assign act_tready = act_ready & ~port_reset;
-    assign res_tvalid = result_valid & streams_open;
-    assign accept_valid = record_valid & streams_open;
+    assign res_tvalid = result_valid & ~valid_reset;
+    assign accept_valid = record_valid & ~valid_reset;
 
     // APB registers and the configuration crossing
     svb_apb #(

@@ -9,6 +9,7 @@ module svb_reset (
     output logic chain_reset,
     output logic core_reset,
     output logic port_reset,
+    output logic valid_reset,
     output logic apb_reset
 );
 
@@ -18,6 +19,7 @@ module svb_reset (
     logic       core_rst_n_sync;
     logic       apb_rst_n_sync;
     logic       core_sync_reset;
+    logic       core_rst_low;
     logic [4:0] release_count;
 
     // Synchronise both port resets
@@ -53,5 +55,21 @@ module svb_reset (
     // Hold the stream readies low from the first edge at which the core units
     // are reset. The units' own ready registers clear only at that edge.
     assign port_reset = scan_mode ? ~core_rst_n : core_sync_reset;
+
+    // Remember for one edge that core_rst_n was low. The synchroniser can take
+    // the fall one edge after the stream valids see it, and a reset held for
+    // two cycles can rise before the synchronised reset is asserted; this flop
+    // keeps the valids low at that edge, so they stay low from the fall until
+    // the reset acts, whichever edge the synchroniser takes the fall at. It
+    // samples the raw reset, but while it can be metastable the valids are
+    // held low by core_rst_n itself (after a fall) or by port_reset (after a
+    // rise), so its state reaches no port and no other register.
+    always_ff @(posedge core_clk) begin
+        core_rst_low <= ~core_rst_n;
+    end
+
+    // Hold the stream valids low at every edge at which core_rst_n is low, at
+    // the edge after it, and from then on until the synchronised reset ends
+    assign valid_reset = scan_mode ? ~core_rst_n : ~core_rst_n | core_rst_low | core_sync_reset;
 
 endmodule

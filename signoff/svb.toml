@@ -108,6 +108,13 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[20]", "apb_pwdata[21]", "ap
 reason = "APB addresses are word aligned, and no writable field lies in these bits"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_reset.core_rst_low"]
+modes = ["func"]
+reason = "u_reset.core_rst_low samples the raw core reset for one edge and only gates res_tvalid and accept_valid low. It can be metastable only after an edge near a fall or a rise of core_rst_n; in the cycle after such an edge the same gate is held low by core_rst_n itself (after a fall) or by the synchronised reset (after a rise, since a reset held for two cycles reaches u_reset.u_core_sync by then), so its state reaches no port and no other register. Its path is bounded to one core_clk period with the synchroniser's"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
