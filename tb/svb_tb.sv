@@ -50,6 +50,7 @@ module svb_tb;
     // CORE_RESET flags and what must be waiting when core_rst_n falls
     localparam int KEEP_LOAD = 1;
     localparam int KEEP_WEIGHTS = 2;
+    localparam int LATE_CAPTURE = 4;
     localparam int RESULT_WAITING = 1;
     localparam int RECORD_WAITING = 2;
 
@@ -61,6 +62,10 @@ module svb_tb;
     localparam int QUIET_FROM = 3;
     localparam int QUIET_AFTER_RISE = 24;
     localparam int ACT_READY_BY = 33;
+
+    // A late capture moves core_rst_n this close to the edges around it
+    localparam real LATE_SKEW_NS = 0.020;
+    localparam int LATE_WAIT_LIMIT = 4000;
 
     // act_tready must be back this many cycles after a final beat
     localparam int IDLE_AFTER_FINAL = 40;
@@ -262,6 +267,11 @@ module svb_tb;
     int records_checked = 0;
     int apb_accesses = 0;
 
+    // Late capture: the valid gates take the fall an edge before the synchroniser
+    bit late_reset = 1'b0;
+    bit late_fall = 1'b0;
+    int reset_acts = QUIET_FROM;
+
     // What the last core reset found at the ports
     bit reset_found_result = 1'b0;
     bit reset_found_record = 1'b0;
@@ -318,7 +328,7 @@ module svb_tb;
         if (core_reset_left > 0) begin
             core_rst_n = 1'b0;
             core_reset_left--;
-        end else begin
+        end else if (!late_reset) begin
             core_rst_n = 1'b1;
         end
     end
@@ -335,20 +345,30 @@ module svb_tb;
     // Port monitor
     always @(posedge core_clk) begin
         bit weight_taken;
+        bit gated;
         cycle++;
         if (cycle > watchdog_cycles) begin
             fail("watchdog: the run did not finish in time");
         end
 
+        // At a late capture's first edge the sinks see both valids low, while
+        // the design, whose synchroniser has not yet taken the fall, can still
+        // count a transfer there.
+        gated = late_fall;
+        late_fall = 1'b0;
+
         // Track the core reset at the port
-        if (!core_rst_n) begin
+        if (!core_rst_n || gated) begin
             if (!window || rise_edges > 0) begin
                 window = 1'b1;
                 low_edges = 0;
                 rise_edges = 0;
                 act_ready_seen = 1'b0;
-                reset_found_result = last_res_stalled;
-                reset_found_record = last_accept_stalled;
+
+                // The readies and the flush follow the synchroniser, one edge later after a late capture
+                reset_acts = gated ? QUIET_FROM + 1 : QUIET_FROM;
+                reset_found_result = gated ? res_tvalid : last_res_stalled;
+                reset_found_record = gated ? accept_valid : last_accept_stalled;
                 reset_found_load = act_tvalid;
                 reset_found_weights = weight_tvalid;
                 reset_found_weight_ready = weight_tready;
@@ -363,24 +383,24 @@ module svb_tb;
         end
 
         weight_taken = weight_tvalid && weight_tready;
-        if (window && low_edges < QUIET_FROM) begin
+        if (window && low_edges < reset_acts) begin
             reset_load_beats += int'(act_tvalid && act_tready);
             reset_weight_beats += int'(weight_taken);
         end
         if (judging) begin
-            check_reset_outputs();
+            check_reset_outputs(gated);
             check_readies_after_final();
-            check_record();
-            check_result();
+            check_record(gated);
+            check_result(gated);
             check_weight();
             check_load();
             check_readies(weight_taken);
-            check_stability();
+            check_stability(gated);
         end
 
         // Check what the reset let through, then drop the rest
         // A weight source kept through the reset is dropped with the pass.
-        if (window && low_edges == QUIET_FROM) begin
+        if (window && low_edges == reset_acts) begin
             flush_core();
             judging = 1'b1;
             if (weights_kept) begin
@@ -392,24 +412,27 @@ module svb_tb;
             window = 1'b0;
         end
 
-        last_res_stalled = res_tvalid && !res_tready;
+        last_res_stalled = res_tvalid && !res_tready && !gated;
         last_res_word = {res_tlast, res_tuser, res_tdata};
-        last_accept_stalled = accept_valid && !accept_ready;
+        last_accept_stalled = accept_valid && !accept_ready && !gated;
         last_accept_word = accept_data;
     end
 
-    function automatic void check_reset_outputs();
+    function automatic void check_reset_outputs(input bit gated);
         bit quiet;
         string when;
         if (!window) begin
             return;
         end
-        quiet = low_edges >= QUIET_FROM && rise_edges <= QUIET_AFTER_RISE;
+        quiet = low_edges >= reset_acts && rise_edges <= QUIET_AFTER_RISE;
         when = rise_edges > 0 ? $sformatf("edge %0d after core_rst_n fell, %0d after it rose", low_edges, rise_edges)
                               : $sformatf("edge %0d after core_rst_n fell, core_rst_n low", low_edges);
+        if (reset_acts != QUIET_FROM) begin
+            when = {when, ", late capture"};
+        end
 
         // Valids fall with core_rst_n, readies once the reset acts
-        if ((quiet || !core_rst_n) && (res_tvalid || accept_valid)) begin
+        if (!gated && rise_edges <= QUIET_AFTER_RISE && (res_tvalid || accept_valid)) begin
             fail($sformatf("core reset: res_tvalid %b accept_valid %b at %s, both must be low", res_tvalid,
                            accept_valid, when));
         end
@@ -531,12 +554,12 @@ module svb_tb;
         end
     endfunction
 
-    function automatic void check_result();
+    function automatic void check_result(input bit gated);
         int entry;
         int index;
         logic [71:0] expected;
         logic [71:0] seen;
-        if (!(res_tvalid && res_tready)) begin
+        if (!(res_tvalid && res_tready) || gated) begin
             return;
         end
         advance_results();
@@ -563,10 +586,10 @@ module svb_tb;
         results_checked++;
     endfunction
 
-    function automatic void check_record();
+    function automatic void check_record(input bit gated);
         int entry;
         logic [95:0] expected;
-        if (!accept_valid) begin
+        if (!accept_valid || gated) begin
             return;
         end
         while (record_head < entry_count && entry_started[record_head] && entry_record[record_head] < 0) begin
@@ -621,9 +644,10 @@ module svb_tb;
         end
     endfunction
 
-    // A valid may fall while core_rst_n is low and at the edge at which the reset acts
-    function automatic void check_stability();
-        if (!core_rst_n || (window && low_edges == QUIET_FROM)) begin
+    // A valid may fall while core_rst_n is low, at a late capture's first edge and at the edge at which the
+    // reset acts
+    function automatic void check_stability(input bit gated);
+        if (!core_rst_n || gated || (window && low_edges == reset_acts)) begin
             return;
         end
         if (last_res_stalled && (!res_tvalid || {res_tlast, res_tuser, res_tdata} !== last_res_word)) begin
@@ -785,24 +809,28 @@ module svb_tb;
         end
     endtask
 
-    task automatic core_reset(input int cycles, input int flags, input int waiting);
+    task automatic core_reset(input int cycles, input int flags, input int waiting, input int position);
         int flushes = core_flushes;
         string kept = "";
         align_core();
-        act_kept = (flags & KEEP_LOAD) != 0;
-        weights_kept = (flags & KEEP_WEIGHTS) != 0;
-        if (act_kept) begin
-            kept = ", load source kept";
+        if ((flags & LATE_CAPTURE) != 0) begin
+            late_core_reset(cycles, waiting, position);
         end else begin
-            u_act.flush();
+            act_kept = (flags & KEEP_LOAD) != 0;
+            weights_kept = (flags & KEEP_WEIGHTS) != 0;
+            if (act_kept) begin
+                kept = ", load source kept";
+            end else begin
+                u_act.flush();
+            end
+            if (weights_kept) begin
+                kept = {kept, ", weight source kept until the reset acts"};
+            end else begin
+                u_weight.flush();
+            end
+            core_reset_left = cycles;
+            $display("[%t] core reset for %0d cycles%s", $realtime, cycles, kept);
         end
-        if (weights_kept) begin
-            kept = {kept, ", weight source kept until the reset acts"};
-        end else begin
-            u_weight.flush();
-        end
-        core_reset_left = cycles;
-        $display("[%t] core reset for %0d cycles%s", $realtime, cycles, kept);
         while (core_flushes == flushes || core_reset_left > 0 || !core_rst_n) begin
             core_cycles(1);
         end
@@ -824,6 +852,74 @@ module svb_tb;
                  reset_found_result, reset_found_record);
         $display("[%t] readies at the fall: weight %b, act %b; taken before the reset acted: %0d load, %0d weight",
                  $realtime, reset_found_weight_ready, reset_found_act_ready, reset_load_beats, reset_weight_beats);
+    endtask
+
+    // The next edge offers what the late capture is to find waiting
+    function automatic bit late_waiting(input int waiting, input int position);
+        int entry;
+        if ((waiting & RECORD_WAITING) != 0) begin
+            return accept_valid;
+        end
+        advance_results();
+        entry = result_head;
+        if (!res_tvalid || entry >= entry_count || !entry_started[entry]) begin
+            return 1'b0;
+        end
+        return entry_result_next[entry] - pass_field(entry_pass[entry], RESULT_FIRST) >= position;
+    endfunction
+
+    // Late capture of a core reset. In hardware the fall reaches the valid
+    // gates before edge E0 and the synchroniser only after it. Here core_rst_n
+    // falls just after E0 and the monitor treats both valids as low at E0,
+    // while the sinks keep their readies high. It rises just before the edge
+    // that ends the given number of cycles from E0.
+    task automatic late_core_reset(input int cycles, input int waiting, input int position);
+        string what = (waiting & RECORD_WAITING) != 0 ? "the record" : $sformatf("result beat %0d", position);
+        for (int waited = 0; ; waited++) begin
+            @(negedge core_clk);
+            #(LATE_SKEW_NS);
+            if (late_waiting(waiting, position)) begin
+                break;
+            end
+            if (waited > LATE_WAIT_LIMIT) begin
+                fail($sformatf("core reset: %s was not offered within %0d cycles", what, LATE_WAIT_LIMIT));
+            end
+        end
+        if ((waiting & RECORD_WAITING) == 0) begin
+            int entry = result_head;
+            int taken = entry_result_next[entry] - pass_field(entry_pass[entry], RESULT_FIRST);
+            if (taken != position) begin
+                fail($sformatf("core reset: result beat %0d expected at the fall, %0d already taken", position,
+                               taken));
+            end
+            what = $sformatf("pass %0d result beat %0d of %0d", entry_pass[entry], position,
+                             pass_field(entry_pass[entry], RESULT_COUNT));
+        end
+
+        if (!res_tready || !accept_ready) begin
+            fail($sformatf("core reset: res_tready %b accept_ready %b at a late capture, both must be high",
+                           res_tready, accept_ready));
+        end
+
+        // Sources drop their beats
+        act_kept = 1'b0;
+        weights_kept = 1'b0;
+        u_act.flush();
+        u_weight.flush();
+        late_reset = 1'b1;
+        late_fall = 1'b1;
+        @(posedge core_clk);
+        #(LATE_SKEW_NS);
+        core_rst_n = 1'b0;
+        $display("[%t] core reset for %0d cycles, late capture, %s offered at the edge before", $realtime, cycles,
+                 what);
+        repeat (cycles - 1) @(posedge core_clk);
+        @(negedge core_clk);
+        #(core_low_ns - LATE_SKEW_NS);
+        core_rst_n = 1'b1;
+        late_reset = 1'b0;
+        at_core_edge = 1'b0;
+        at_apb_edge = 1'b0;
     endtask
 
     // Reset both domains as at power-up and forget the last test
@@ -1006,7 +1102,7 @@ module svb_tb;
                 OP_WAIT_ENDED: wait_for($sformatf("for pass %0d to end", a), b, a, op);
                 OP_WAIT_IDLE: wait_for("for every transfer", a, 0, op);
                 OP_WAIT_LOADED: wait_for("for the load", a, 0, op);
-                OP_CORE_RESET: core_reset(a, b, c);
+                OP_CORE_RESET: core_reset(a, b, c, d);
                 OP_APB_RESET: apb_reset(a);
                 OP_RATE_CLEAR: begin
                     rate_beats = 0;
