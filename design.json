@@ -70,7 +70,7 @@
       "+test=commit",
       "+test=small_k +seed=7",
       "+test=lm_queue",
-      "+test=core_reset,load_reset,reset_outputs +seed=11",
+      "+test=core_reset,load_reset,reset_outputs,reset_order +seed=11",
       "+test=apb_reset",
       "+test=tree",
       "+test=random +seed=13"

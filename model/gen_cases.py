@@ -53,6 +53,7 @@ STRETCH = 3
 # CORE_RESET flags, and what must be waiting when core_rst_n falls
 KEEP_LOAD = 1
 KEEP_WEIGHTS = 2
+LATE_CAPTURE = 4
 RESULT_WAITING = 1
 RECORD_WAITING = 2
 
@@ -289,7 +290,8 @@ class Run:
         self.spend(cycles * APB_CYCLE)
 
     # Resets
-    def core_reset(self, cycles, keep_load=False, keep_weights=False, waiting=0):
+    def core_reset(self, cycles, keep_load=False, keep_weights=False, waiting=0, late=False, position=0):
+        """A core reset; with late, it falls at the edge that offers result beat position or the record."""
         note = f"core reset, {cycles} cycles"
         flags = 0
         if keep_load:
@@ -298,11 +300,17 @@ class Run:
         if keep_weights:
             note += ", weight source kept until the reset acts"
             flags |= KEEP_WEIGHTS
+        if late:
+            if keep_load or keep_weights or waiting not in (RESULT_WAITING, RECORD_WAITING):
+                raise ValueError(f"{self.name}: a late capture needs a result beat or a record alone")
+            note += ", late capture"
+            flags |= LATE_CAPTURE
+            self.spend(position + 100)
         if waiting & RESULT_WAITING:
-            note += ", result waiting"
+            note += f", result beat {position} waiting" if late else ", result waiting"
         if waiting & RECORD_WAITING:
             note += ", record waiting"
-        self.command(OP_CORE_RESET, cycles, flags, waiting, note=note)
+        self.command(OP_CORE_RESET, cycles, flags, waiting, position, note=note)
         self.block.core_reset()
         self.record_held = False
         self.results_held = False
@@ -1186,6 +1194,45 @@ def reset_outputs():
     return run
 
 
+def reset_order():
+    run = Run("reset_order", 15)
+    rng = run.rng
+    set_policies(run, (RANDOM, 70), (ALWAYS,), (ALWAYS,), (ALWAYS,))
+    k = 32
+    run.load(load_beats(rng, all_words(k)), "full load")
+
+    def reload():
+        run.load(load_beats(rng, [(rng.randrange(8), rng.randrange(k // 16))]), "one-word load")
+
+    # Six blocks give 384 result beats. Beat 381 has two more behind it, beat 382 only the last.
+    for cycles in (2, 3):
+        for position in (0, 1, 2, 63, 64, 150, 381, 382):
+            beats = weight_beats(rng, k, MODE_PROJECTION, random_keys(rng, 6, 1 << 19))
+            draining = run.submit(config(k), beats, note=f"projection, reset at result beat {position}")
+            run.wait_started(draining)
+            run.core_reset(cycles, waiting=RESULT_WAITING, late=True, position=position)
+            reload()
+
+        # The record sink is ready when the record is first offered
+        for _ in range(2):
+            beats = weight_beats(rng, k, MODE_LM_HEAD, random_keys(rng, 3, 1 << 20))
+            setting = lm_config(run, k, KEY_NONE, beats, random_parents(rng), set(rng.sample(range(1, NODES), 5)))
+            lm = run.submit(setting, beats, note="LM head, reset at the record")
+            run.wait_ended(lm)
+            run.core_reset(cycles, waiting=RECORD_WAITING, late=True)
+            reload()
+
+    # Whole passes and a record after the resets
+    beats = weight_beats(rng, k, MODE_PROJECTION, random_keys(rng, 6, 1 << 19))
+    run.submit(config(k), beats, note="projection after the resets")
+    beats = weight_beats(rng, k, MODE_LM_HEAD, random_keys(rng, 3, 1 << 20))
+    run.submit(lm_config(run, k, KEY_NONE, beats, chain(), set(range(1, 12))), beats, note="LM head after the resets")
+    run.wait_idle()
+    run.read(PASS_COUNT)
+    run.end()
+    return run
+
+
 def apb_reset():
     run = Run("apb_reset", 10)
     rng = run.rng
@@ -1516,7 +1563,7 @@ def random_run():
 
 
 RUNS = [workload, edges, rate, backpressure, arbitration, commit, small_k, lm_queue, core_reset, apb_reset,
-        tree, random_run, load_reset, reset_outputs]
+        tree, random_run, load_reset, reset_outputs, reset_order]
 
 
 def main():
