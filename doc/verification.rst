@@ -161,9 +161,9 @@ Release 1.1
 Release 1.1 changes the accept rule (interface guide, Accepted-path record)
 and the stream handshakes at a core reset (interface guide, Resets). The
 twelve bench entries of ``design.json`` are as many as the sign-off tool
-allows, so the entry of ``core_reset`` names three runs (``+test=core_reset,
-load_reset,reset_outputs``), which the bench plays in order with a core and
-an APB reset between them. Each can also be played alone.
+allows, so the entry of ``core_reset`` names four runs (``+test=core_reset,
+load_reset,reset_outputs,reset_order``), which the bench plays in order with a
+core and an APB reset between them. Each can also be played alone.
 
 The ``tree`` run gains five LM head passes for the accept rule:
 
@@ -236,14 +236,53 @@ gated by ``core_rst_n`` as well, so that they counted a transfer exactly
 when the sink saw one. Sign-off's crossing check of run make-signoff-8
 failed that (``core_rst_n to u_accept.accept_valid: stage 1 of 2 ... must
 feed one flip-flop of its own clock``), since the raw reset may reach no
-register but its synchroniser, and the gate is gone. Without it, a late
-capture by the reset synchroniser with a two-cycle reset can offer a beat
-out of order at the third edge (interface guide, Resets). A scratch bench
-that forced the synchroniser's first flop to keep its 1 across the first
-edge showed exactly that on the gated design with the inner gate removed
-(``reset_outputs: pass 15 result beat 0: expected ... fffe95c9fffef4a0,
-seen ... 000034f20000bf92``). That bench reaches inside the design, which
-sign-off's design check refuses, so it is not part of the project.
+register but its synchroniser, and the gate is gone. The units count a
+transfer by the sink's ready alone, so when the synchroniser takes the fall
+one edge after the valid gates, the valids must stay low until the
+synchronised reset acts (interface guide, Resets).
+
+The ``reset_order`` run checks this at the ports with a late capture.
+``core_rst_n`` falls 20 ps after an edge, and the bench treats both valids
+as low at that edge, as if the fall had reached the valid gates before it
+and the synchroniser after it. The design can still count a transfer there.
+The reset rises 20 ps before the second or third edge after that one, and
+both sinks stay ready throughout. At each length, eight resets fall while a
+projection pass at K = 32 sends its 384 result beats one a cycle (at beats
+0, 1, 2, 63, 64, 150, 381 and 382) and two as an LM head record is first
+offered. The run checks:
+
+* both valids low at every edge from the first to the 24th after the rise,
+* both readies low from the edge at which the synchronised reset acts, the
+  fourth,
+* every beat and record that the sinks take against the next one due, and
+* that nothing more is offered until the next pass starts.
+
+The interface guide's table has the readies low from the third edge. A
+scratch copy of the bench that held a late capture to that edge failed on
+the RTL of commit 71f26ef (``weight_tready 1 act_tready 0 at edge 3 after
+core_rst_n fell``), because the readies follow the synchronised reset.
+
+On that RTL ``reset_order`` passed in the bench entry at seed 11 and played alone at each seed from 1 to 16, in about
+0.15 s a seed. Both sinks are always ready in this run, so the seed moves
+only the weight source's stalls. On commit c727195's ``rtl/svb.sv`` and
+``rtl/svb_reset.sv``, which gated the valids with ``core_rst_n`` and the
+synchronised reset alone, it fails at the first two-cycle reset at every
+seed tried (1, 2, 3, 4, 5, 11 and 13). At seed 11 it prints::
+
+    BENCH FAIL reset_order: core reset: res_tvalid 1 accept_valid 0 at edge 3 after core_rst_n fell, 1 after it rose, late capture, both must be low (time 35952.3 ns, cycle 38126)
+
+The time and cycle are those of the bench entry, and the other eleven
+entries and the three other reset runs pass on that RTL. With the valid
+check switched off in a scratch copy, the sink takes the beat two places
+ahead (``pass 0 result beat 0: expected tlast 0 tuser 0 tdata
+ffffd55f00001941, seen tlast 0 tuser 0 tdata 0000ec0f00001d11``, which is
+beat 2). Played one reset at a time in scratch runs, every two-cycle reset
+failed on that RTL except the one at beat 382, which leaves no beat to
+offer at the third edge. Every three-cycle reset and each reset at a record
+passed, since the synchronised reset acts before ``core_rst_n`` rises in the
+first case and no second record waits behind the lost one in the second. A
+hand mutant of 71f26ef's RTL that drops ``core_rst_low`` from the valid gate fails
+``reset_order`` in the same way and passes every other run.
 
 Own checks
 ----------
