@@ -436,16 +436,16 @@ The four handshakes are low at these ``core_clk`` edges:
    * - ports
      - low at
    * - ``weight_tready``, ``act_tready``
-     - every ``core_clk`` edge from the third after ``core_rst_n`` falls,
-       the edge at which the core reset acts
+     - every ``core_clk`` edge from the one at which the core reset acts,
+       which is the third after ``core_rst_n`` falls, or the fourth if its
+       synchroniser takes the fall one edge late
    * - ``res_tvalid``, ``accept_valid``
      - every ``core_clk`` edge from the first at which ``core_rst_n`` is low
 
 All four stay low until at least 24 ``core_clk`` cycles after ``core_rst_n``
-rises, and ``act_tready`` rises within 32. A beat transferred at the first or
-second edge after the fall is taken before the reset acts. A load word
-transferred there is written to its bank, and a weight beat belongs to the pass
-that the reset then drops.
+rises, and ``act_tready`` rises within 32. A beat transferred before the
+reset acts is taken. A load word transferred there is written to its bank,
+and a weight beat belongs to the pass that the reset then drops.
 
 The two valids are gated by ``core_rst_n`` itself, at the edge after it
 rises by a register that samples it, and from then on by the synchronised

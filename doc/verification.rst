@@ -257,10 +257,11 @@ offered. The run checks:
 * every beat and record that the sinks take against the next one due, and
 * that nothing more is offered until the next pass starts.
 
-The interface guide's table has the readies low from the third edge. A
-scratch copy of the bench that held a late capture to that edge failed on
-the RTL of commit 71f26ef (``weight_tready 1 act_tready 0 at edge 3 after
-core_rst_n fell``), because the readies follow the synchronised reset.
+The readies follow the synchronised reset, so with a late capture they
+fall at the fourth edge, as the interface guide's table gives. A scratch
+copy of the bench that held them to the third edge failed on the RTL of
+commit 71f26ef (``weight_tready 1 act_tready 0 at edge 3 after core_rst_n
+fell``).
 
 On that RTL ``reset_order`` passed in the bench entry at seed 11 and played alone at each seed from 1 to 16, in about
 0.15 s a seed. Both sinks are always ready in this run, so the seed moves
