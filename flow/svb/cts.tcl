@@ -164,7 +164,10 @@ for {set sweep 0} {$sweep < 3} {incr sweep} {
     }
 }
 connect_supplies
-detailed_placement
+
+# Legalise with a reach of 100 um, since a moved buffer can lie inside a pair
+# of banks, beyond the default reach of 27 um
+detailed_placement -max_displacement {100 100}
 puts [format "cts: tree buffers moved to their pins' medians, %.0f um in all" [ord::dbu_to_microns [expr {int($moved_length)}]]]
 
 # Return the port to the west edge
@@ -324,7 +327,7 @@ foreach iterm $strip_loads {
     puts [format "cts: strip tree root %s at %.1f %.1f um" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 connect_supplies
-detailed_placement
+detailed_placement -max_displacement {100 100}
 puts "cts: trunk of [llength $trunk_nets] nets built"
 
 # Read the tile's insertion delay at one corner from its view
@@ -411,7 +414,7 @@ proc add_trim {side} {
         }
     }
     connect_supplies
-    detailed_placement
+    detailed_placement -max_displacement {100 100}
 }
 
 # Delay the clock gates whose registers arrive early
@@ -460,7 +463,7 @@ dict for {gate lead} [gate_leads] {
     }
 }
 connect_supplies
-detailed_placement
+detailed_placement -max_displacement {100 100}
 time_trunk
 set spread {}
 dict for {gate lead} [gate_leads] {
@@ -680,7 +683,7 @@ for {set round 0} {$round < 8} {incr round} {
         break
     }
     connect_supplies
-    detailed_placement
+    detailed_placement -max_displacement {100 100}
     time_trunk
     lassign [leaf_arrivals] leaves all
     set removed 0
@@ -725,7 +728,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     incr leaf_removed $removed
     connect_supplies
-    detailed_placement
+    detailed_placement -max_displacement {100 100}
     time_trunk
     lassign [leaf_arrivals] leaves all
     puts [format "cts: leaf trim clean-up took out %d stages, registers %.1f to %.1f ps" \
@@ -796,7 +799,7 @@ proc balance_trim_sizes {lead} {
         puts [format "cts: trim stage %d of %d buffers made %s, tiles lead by %.1f ps" $n [llength $stage] $best $lead]
     }
     connect_supplies
-    detailed_placement
+    detailed_placement -max_displacement {100 100}
     return [time_trunk]
 }
 if {$trims > 0} {
@@ -847,7 +850,7 @@ if {$trims > 0} {
         puts [format "cts: %s's last trim stage made %s, the tile leads by %.1f ps" $tile $best $best_lead]
     }
     connect_supplies
-    detailed_placement
+    detailed_placement -max_displacement {100 100}
     set lead [time_trunk]
     set after [dict values [tile_leads slow]]
     puts [format "cts: tiles' leads %.1f to %.1f ps before and %.1f to %.1f ps after balancing each tile" \
@@ -946,7 +949,7 @@ puts "cts: repair done"
 
 # Legalise
 connect_supplies
-detailed_placement
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -563,7 +563,12 @@ if {$moved > 0} {
 }
 estimate_parasitics -placement
 repair_design
-detailed_placement
+
+# Legalise with a reach of 100 um. repair_design puts a buffer between its
+# pins, so one can fall inside a pair of banks (68.5 um wide), beyond the
+# default reach of 500 sites (27 um): a scan-enable buffer of the loader
+# did so and stopped the placement (DPL-0036).
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 
 # Lock the port buffers beside their pins
@@ -588,7 +593,7 @@ puts "place: $port_buffers port buffers locked"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_design
-detailed_placement
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -224,12 +224,13 @@ Open:
 - Each route of the routed repair and the touch-up takes 33 to 39 minutes
   for 10 to 336 nets, because the router's first pass works over the whole
   top.
-- Release 1.1's collector and accept unit count a transfer by the sinks'
-  readies alone. If `core_rst_n` is held for exactly two cycles and its
-  synchroniser takes the fall one edge late, a result beat or record can
-  be offered out of order at the third edge; the interface guide asks for
-  three cycles to avoid it. No bench that sign-off accepts can make the
-  synchroniser capture late, so this case is shown only by a scratch bench
+- Release 1.1 keeps the stream valids low at the edge after `core_rst_n`
+  rises with a register that samples the raw reset
+  (`u_reset.core_rst_low`), so that they stay low until the reset acts
+  even when its synchroniser takes the fall one edge late. Sign-off's
+  crossing check lists that register under the scheme `other`, taken on
+  its written reason and not verified; the bench run `reset_order` shows
+  the behaviour at the ports with a modelled late capture
   (`doc/verification.rst`, Release 1.1).
 - Release 1.1's valids follow the asynchronous `core_rst_n` through logic
   alone, so a fall close to a `core_clk` edge can reach the sink within its
