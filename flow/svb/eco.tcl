@@ -552,7 +552,16 @@ proc tile_clock_arrival {iterm} {
     set pin [sta::find_pin "[[$iterm getInst] getName]/core_clk"]
     return [clock_arrival_slow $pin]
 }
-proc delay_early_tiles {threshold} {
+proc delay_early_tiles {threshold ceiling} {
+    # Delaying a tile also moves flat timing's reference for the port
+    # budgets later, which costs the inputs setup at SS there. Where the
+    # tiles' registers already come more than the ceiling after the top's
+    # mean at SS by their views, no tile is delayed: on this RTL's detailed
+    # route they came 21.8 ps after it, the step delayed two tiles and
+    # took them to 26.1 ps.
+    lassign [tile_clock_paths $::env(TILE_LIB_SLOW)] shortest longest
+    lassign [::clock_arrival::measure core_clk] name registers means
+    set top_mean [expr {[dict get $means slow] * 1e12}]
     set pins {}
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] isBlock] && [string match u_tile_* [$inst getName]]} {
@@ -565,6 +574,12 @@ proc delay_early_tiles {threshold} {
     set arrivals {}
     foreach iterm $pins {
         dict set arrivals $iterm [tile_clock_arrival $iterm]
+    }
+    set tile_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] * 1e12 / 8 + ($shortest + $longest) / 2}]
+    if {$tile_mean - $top_mean > $ceiling} {
+        puts [format "eco: the tiles' registers come %.1f ps after the top's mean at SS by their views; no tile is delayed" \
+            [expr {$tile_mean - $top_mean}]]
+        return {}
     }
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set nets {}
@@ -674,8 +689,9 @@ if {[llength $widened] > 0} {
     report_stage eco-clock
 }
 
-# Repair the scan and stream inputs' hold with margin
+# Repair the scan and stream inputs' hold, and the stream inputs' setup, with margin
 apply_scan_hold_margin
+apply_input_setup_margin
 
 # Repair once, then route the changed cells' nets again
 # The repair records the routed cells, repairs slew, setup and hold on the
@@ -746,7 +762,7 @@ for {set round 1} {$round <= 1} {incr round} {
     # round. Their new nets have no global route yet: before the estimate
     # from global routes they stopped it (EST-0005), and between it and
     # repair_design, repair_design (EST-0104).
-    set rehooked [concat $rehooked [delay_early_tiles 8.0]]
+    set rehooked [concat $rehooked [delay_early_tiles 8.0 10.0]]
     report_clock_arrivals eco-tiles
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 8
