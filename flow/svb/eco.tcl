@@ -689,6 +689,24 @@ if {[llength $widened] > 0} {
     report_stage eco-clock
 }
 
+# Setup margin on the stream inputs
+# Flat timing's reference register for the port budgets can also sit later
+# than the top's, when the tiles run late: on this RTL's detailed route the
+# tiles' registers came 21.3 ps after the top's mean at SS by their views,
+# flat timing put the whole block's mean 10.6 ps after the top's, and
+# weight_tuser[21] into u_feeder.in_flight[1] had +0.9 ps of setup there
+# against +11.5 ps in the top's own terms. The routed repair therefore
+# repairs the stream inputs' setup against a maximum arrival 12 ps later
+# than the SDC's budgets (470, 380, 330 and 420 ps). This only tightens the
+# flow's target.
+proc apply_input_setup_margin {} {
+    set margin 12
+    foreach {inputs budget} [list $::weight_inputs 470 $::act_inputs 380 $::res_inputs 330 $::accept_inputs 420] {
+        set_input_delay {*}$::core_outside -max -add_delay [expr {$budget + $margin}] $inputs
+    }
+    puts "skew: stream inputs repaired for setup against a maximum arrival $margin ps past their budgets"
+}
+
 # Repair the scan and stream inputs' hold, and the stream inputs' setup, with margin
 apply_scan_hold_margin
 apply_input_setup_margin
