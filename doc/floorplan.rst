@@ -315,10 +315,14 @@ Each stage reads the database of the one before and writes its own under
        mean at SS is taken out first, and so is a leaf trim stage before a
        register that captures from a weight input with less than 22 ps of
        hold at FF, where its registers keep 40 ps of setup at SS and stay
-       within 37 ps of the mean. In the first round, a tile whose
+       within 37 ps of the mean. The stream inputs are repaired for setup
+       against arrivals 12 ps past their budgets, since flat timing counts
+       the budgets from the whole block's mean, which lies later than the
+       top's when the tiles run late. In the first round, a tile whose
        clock pin arrives more than 8 ps before the latest tile's at SS gets
        a BUFx2 stage before its last trim stage, kept where it at least
-       halves the gap.
+       halves the gap, unless the tiles' registers already come more than
+       10 ps after the top's mean at SS by their views.
    * - ``make top-touch``
      - ``5_4_touch.odb`` and its parasitics: every cell that overlaps
        another is placed among the locked rest, the driver of each pin
