@@ -28,11 +28,13 @@ What changes from release 1.0:
   is, the parent's argmax is not `0xFFFFF` (interface guide, Accepted-path
   record). The accept unit keeps a flag beside each argmax for it.
 - At a core reset, `weight_tready` and `act_tready` are low from the edge at
-  which the reset acts, and `res_tvalid` and `accept_valid` are gated by
-  `core_rst_n` itself (interface guide, Resets). In release 1.0 all four
-  kept their register values for the first three edges, so a load word
-  taken at the third edge was lost and the valids were high while
-  `core_rst_n` was low.
+  which the reset acts, and `res_tvalid` and `accept_valid` are low from the
+  first edge at which `core_rst_n` is low until the reset acts, even when
+  its synchroniser takes the fall one edge late (interface guide, Resets).
+  In release 1.0 all four kept their register values for the first three
+  edges, so a load word taken at the third edge was lost and the valids
+  were high while `core_rst_n` was low. The interface guide states one
+  minimum reset length, two cycles.
 - Sign-off: the waiver of the PASS_COUNT crossing names the Gray register,
   and the one binary bit that synthesis merges with it, with a reason that
   says what a core reset does to a read. Flat timing fails on either skew
@@ -53,7 +55,10 @@ What changes from release 1.0:
 
 The bench's runs `load_reset` and `reset_outputs` fail on release 1.0's RTL
 and pass on release 1.1's, and so do the `tree` run's LM head passes 10 to
-14 for the accept rule (`doc/verification.rst`, Release 1.1).
+14 for the accept rule. The run `reset_order`, with core resets of two and
+three cycles whose fall the synchroniser takes one edge late, fails on the
+RTL of c727195 and passes on release 1.1's (`doc/verification.rst`,
+Release 1.1).
 
 Release 1.1's layout was built and checked in run make-signoff-9 (record
 in `runs/make-signoff-9.rst`). Its build folder was empty at the start; the
