@@ -8,7 +8,7 @@ svb,bench_weight_beat_rate_pct,100
 svb,cell_area_um2,5085.15
 svb,core_area_um2,106997
 svb,die_area_um2,106997
-svb,excepted_endpoints,2004
+svb,excepted_endpoints,2006
 svb,exceptions,11
 svb,hold_slack_ns,0.002491
 svb,max_delays_ns,0.943
