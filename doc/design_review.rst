@@ -4,8 +4,8 @@ Design review
 The plan was read against the requirements before design work began, in
 three independent passes: ordinary operation, limits with errors and mode
 changes, and the budgets. A second reading of the plan and the requirements
-added cases S1 to S5, and E1 was found in release 1.0 and fixed by the ECO
-of release 1.1. Each row is a fault that was shown with a concrete case.
+added cases S1 to S5, and E1 to E3 were found after release 1.0 and are
+fixed in release 1.1. Each row is a fault that was shown with a concrete case.
 The plan was changed as the fix column says, and the last column names the
 testbench run or flow check that covers it.
 
@@ -185,3 +185,16 @@ testbench run or flow check that covers it.
        ``core_rst_n`` itself as well.
      - bench runs ``load_reset`` and ``reset_outputs``, and the reset monitor
        of every run, which fail on release 1.0's RTL
+   * - E3
+     - ``core_rst_n`` is held low for two cycles and its synchroniser takes
+       the fall one edge after the valid gate does. The collector and the
+       accept unit count transfers by the sinks' readies while the gate
+       holds the valids low, the gate opens again one edge before the reset
+       acts, and the sink takes a result beat two places after the last one
+       it took.
+     - high
+     - ``u_reset.core_rst_low`` holds the valids low at the edge after
+       ``core_rst_n`` rises, so they stay low from the fall until the
+       synchronised reset acts, at whatever edge the synchroniser takes the
+       fall.
+     - bench run ``reset_order``, which fails on the RTL of c727195

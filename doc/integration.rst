@@ -8,17 +8,16 @@ its south edge. This page tells you how to place, connect, power, clock and
 time it. The port and register behaviour is in the interface guide
 (Interface of rhubarb-svb).
 
-Every figure here names the run that made it. Release 1.0 is commit
-549dd4a, and its figures come from run make-signoff-6: ``make signoff`` as
+Every figure here names the run that made it. Release 1.1 is commit
+efeecf8, built and signed off in run make-signoff-11; release 1.0 is commit
+549dd4a, whose figures come from run make-signoff-6: ``make signoff`` as
 one command from a clean checkout of that commit, with an empty build
-folder. The hand-off views, the outline, the pins and the supply grid, the
-sign-off figures, the static drop, the power, flat timing, the layout and
-scan checks and the comparison of the tiles' models below are all from that
-run. Figures that rest on the SRAM's abstract or on its typical-only timing
-are marked as estimates. Release 1.1's layout (run make-signoff-9) keeps
-release 1.0's outline, pins, supply grid and tile but is not released yet;
-its own figures are in the next section, and every other figure of this
-page is release 1.0's unless it names another run.
+folder. Release 1.1 keeps release 1.0's outline, pins, supply grid and
+tile, so the figures of those below are release 1.0's and hold for both.
+Release 1.1's own figures are in the next section, and every other figure
+of this page is release 1.0's unless it names another run. Figures that
+rest on the SRAM's abstract or on its typical-only timing are marked as
+estimates.
 
 Release 1.1
 -----------
@@ -26,21 +25,23 @@ Release 1.1
 Release 1.1 changes two behaviours of release 1.0. A child of a node that
 had no output below KEY_LIMIT, whose argmax is ``0xFFFFF``, is never
 accepted (interface guide, Accepted-path record). At a core reset, the two
-readies fall at the edge at which the reset acts and the two valids fall
-with ``core_rst_n`` itself, so no beat is taken that is then lost and no
-valid is high while ``core_rst_n`` is low (interface guide, Resets). The
-ports, their pins, the outline, the supply grid, the tile and the tile's
-views are those of release 1.0. The top is placed, clocked and routed again
-from its changed RTL by the same flow, with the mends listed in the README.
-Run make-signoff-9 built its layout. The tile passes its sign-off; the
-top passes every check of its sign-off but the record of endpoints under
-exceptions (2,004 against the 2,000 recorded), so release 1.1 is not cut
-and gives no views yet. The top's setup is +13.8 ps at SS and its hold
-+2.5 ps at FF, port skew 39.1 ps at SS, clock slew 49.8 ps at TT, power
-150.1 mW at TT. Flat timing of that layout fails on hold at FF from the weight inputs
-(-5.1 ps, ``weight_tdata[110]``), counted from the whole block's mean clock
-arrival, which the tiles put 18.4 ps before the top's at FF; its skew
-across the block is 99.7 ps at SS and 88.0 ps at FF.
+readies fall at the edge at which the reset acts, and the two valids are
+low from the first edge at which ``core_rst_n`` is low until the reset
+acts, so no beat is taken that is then lost, no valid is high while
+``core_rst_n`` is low, and no beat or record is offered out of order
+(interface guide, Resets). The ports, their pins, the outline, the supply grid, the
+tile and the tile's views are those of release 1.0. The top is placed,
+clocked and routed again from its changed RTL.
+
+In run make-signoff-11 both levels give SIGNOFF PASS in ``func`` and
+``shift`` at SS, TT and FF. The top's setup is +16.7 ps at SS and its hold
++5.5 ps at FF, port skew 26.5 ps at SS, clock slew 49.9 ps, power
+149.7 mW at TT (estimate) and static drop 0.47% (estimate). Flat timing of
+the assembled top passes at both corners in both modes, with +16.7 ps of
+setup at SS, +2.6 ps of hold at FF, and skew of 80.1 ps across the block
+at SS and 61.7 ps at FF (59.6 and 36.3 ps in each tile). The hand-off step of that run wrote
+release 1.1's views (19 files in the ``MANIFEST``), and the stand-alone
+SDCs of both levels passed their comparison with the project's.
 
 Outline
 -------

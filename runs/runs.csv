@@ -135,3 +135,9 @@ make-signoff-10,tree,-42.6,-126.1,3.7,,,
 make-signoff-10,global route,2.6,0.0,1.3,,,
 make-signoff-10,detailed route,5.0,0.0,-12.8,,0,
 make-signoff-10,routed repair (first round as estimated; its route left 22 markers),12.2,0.0,8.0,,22,
+make-signoff-11,tile sign-off,12.0,0.0,10.0,,0,3962
+make-signoff-11,tree,-55.4,-150.6,2.2,,,
+make-signoff-11,global route,10.3,0.0,3.7,0.00,,
+make-signoff-11,detailed route,-8.7,-8.7,-6.0,,0,
+make-signoff-11,routed repair,14.6,0.0,5.5,,0,
+make-signoff-11,sign-off,16.7,0.0,5.5,,0,106997

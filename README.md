@@ -10,17 +10,21 @@ the depth of the accepted path and the bonus token. It is built for ASAP7 at
 a hardened tile `svb_tile`, each with two node rows, and eight
 `fakeram7_256x256` banks.
 
-![Routed top of release 1.1's layout (run make-signoff-9, commit ac3720d, not yet released): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/make-signoff-9.png)
+![Routed top of release 1.1 (run make-signoff-11, commit efeecf8): the strip with its eight banks at the west, the south row of five tiles and the north row of three, and the notch at the north-east corner](runs/make-signoff-11.png)
 
 ## Status
 
-**Release 1.0 is commit 549dd4a (run make-signoff-6), and it is still the
+**Release 1.1 is commit efeecf8 (run make-signoff-11), and it is the
 latest release.** It is rebuilt and signed off from its own commit (`git
-checkout 549dd4a && make signoff`). Release 1.1's layout passes every check
-of the top's sign-off but one figure of the record (below), so release 1.1
-is not cut yet.
+checkout efeecf8 && make signoff`). Release 1.0 is commit 549dd4a (run
+make-signoff-6).
 
-### Release 1.1 (not yet released)
+| release | commit | run | what changed from the one before |
+|---|---|---|---|
+| 1.1 | efeecf8 | make-signoff-11 | accept rule, stream handshakes at a core reset, sign-off waiver and flat timing's skew verdict, flow mends of the top (below) |
+| 1.0 | 549dd4a | make-signoff-6 | first release |
+
+### Release 1.1
 
 What changes from release 1.0:
 
@@ -60,55 +64,48 @@ three cycles whose fall the synchroniser takes one edge late, fails on the
 RTL of c727195 and passes on release 1.1's (`doc/verification.rst`,
 Release 1.1).
 
-Release 1.1's layout was built and checked in run make-signoff-9 (record
-in `runs/make-signoff-9.rst`). Its build folder was empty at the start; the
-tile's stages were made at f56e348, the top's up to detailed route at
-548d9ea, its routed repair at 39aa29c and its touch-up, final database and
-GDS at 19e2619, all with the same stage inputs as ac3720d, and `make
-signoff` at ac3720d then found every stage up to date and ran the sign-off
-steps:
+The flow of the top also changed for release 1.1 (`doc/floorplan.rst`):
+placement and the tree legalise with a reach of 100 um, and the routed
+repair gives the stream inputs 12 ps of setup margin and delays no tile
+once the tiles run more than 10 ps late against the top's registers.
 
-- `svb_tile`: SIGNOFF PASS, 28 passed (and `--release` SIGNOFF PASS, 28
-  passed, at 548d9ea); its final database and slow timing view have the
-  same SHA-256 as those of the tile built at fc552a2 from release 1.0's
-  tile inputs.
-- `svb`: SIGNOFF FAIL, 29 passed; failed: record. The one miss is the
-  recorded count of endpoints under exceptions: 2,004 against the 2,000 of
-  release 1.0, where the check allows no change. The bound on `core_rst_n`
-  now also reaches the stream gates of release 1.1 (which endpoints make
-  the four was not read out); the new count is recorded in
-  `runs/signoff.csv` after the run. Setup +13.8 ps at
-  SS, +128.0 ps at TT, +191.4 ps at FF; hold +2.5 ps at FF, +14.8 ps at TT,
-  +22.5 ps at SS, the same in shift; port skew 39.1 ps at SS against
-  47.15; clock slew 49.8 ps at TT against 60; no pin over its slew limit;
-  power 150.1 mW at TT; static drop 0.47%; 25,101 cells after synthesis;
-  DRC (sampled windows), LVS, routing, equivalence, RTL, gate simulation,
-  bench, coverage (100% lines, 98.6% branches), mutants and crossings pass.
-- Flat timing FAILED: hold at FF in func -5.1 ps (total -54.3 ps) from
-  `weight_tdata[110]` into `u_feeder.in_data[110]`. Flat timing counts the
-  input budgets from the mean clock arrival of the whole block, which at FF
-  came 18.4 ps before the top's own (447.4 against 465.8 ps), since the
-  tiles run early at FF; the flow repairs the scan, activation and
-  ready inputs for hold with 20 ps of margin for this, but not the weight
-  inputs. Setup +13.8 ps at SS; skew across the block 99.7 ps at SS
-  (limit 100) and 88.0 ps at FF, each tile 59.6 and 36.3 ps. The layout
-  checks of both levels, the scan shift (4 and 40 chains, 32,922 flops),
-  the four-state reset and the latency check passed; the hand-off step was
-  stopped unfinished at 10:41 UTC, so the run wrote no hand-off views.
+Release 1.1's figures come from run make-signoff-11 (record in
+`runs/make-signoff-11.rst`): `make signoff` in a clean checkout with an
+empty build folder. The tile was built first at c727195 (`make
+tile-final`, its inputs the same at every later commit), the top up to
+detailed route at ca3c8e1, its routed repair to views at e761ffb, and the
+sign-off steps ran at efeecf8, with the stage inputs of e761ffb. The run
+was stopped once, in the routed repair's first route, for the flow mend
+above, and started again from the detailed route.
 
-A second layout (run make-signoff-10, record in `runs/make-signoff-10.rst`)
-was built from an empty build folder with the mends that this calls for
-(the weight inputs' hold, the tiles' balance after routing, the repair's
-record of its cells). Its tile again had release 1.0's SHA-256, and its
-top's placement and tree those of make-signoff-9. It was stopped in the
-routed repair's first route: with 12 ps of hold margin on the weight
-inputs, that route ended its twenty passes with 22 markers, all among
-the weight pins at the west edge, where make-signoff-9's cleared in six. It reached no sign-off step. The mend
-that follows it (f3e812d) clocks the weight inputs' capture registers
-earlier instead of buffering their inputs; it was tried on that run's
-detailed route without a route (`runs/make-signoff-10.rst`).
+- `svb_tile`: SIGNOFF PASS, 28 passed; its final database has the same
+  SHA-256 as release 1.0's tile.
+- `svb`: SIGNOFF PASS, 30 passed, in `func` and `shift` at SS, TT and FF.
+  Setup +16.7 ps at SS, +133.2 ps at TT, +183.5 ps at FF; hold +5.5 ps at
+  FF, +13.6 ps at TT, +20.6 ps at SS; port skew 26.5 ps at SS against
+  47.15; clock slew 49.9 ps against 60; power 149.7 mW at TT; static drop
+  0.47%; 25,089 cells after synthesis, 33,623 placed, 216,720 in the
+  whole block; DRC (217 of 1,083 windows), LVS, routing, equivalence,
+  RTL, gate simulation, bench, coverage (100% lines, 98.2% branches),
+  mutants and crossings pass. The count of endpoints under exceptions is
+  2,006, recorded from this layout's routed repair before the run's
+  sign-off steps.
+- Flat timing of the assembled top passes at SS and FF in both modes:
+  setup +16.7 ps at SS, hold +2.6 ps at FF (func) and +2.9 ps (shift),
+  skew 80.1 ps across the block at SS and 61.7 ps at FF, 59.6 and 36.3 ps
+  in each tile; every neighbour group meets setup and hold (least hold at
+  FF 2.9 ps, `result_n0`).
+- The layout checks of both levels, the scan shift through the tile's 4
+  chains and the top's 40, the four-state reset simulation and the latency
+  check pass. The hand-off step wrote the views of both levels into
+  `build/handoff` with a `MANIFEST` of 19 SHA-256 sums, and the stand-alone
+  SDCs of both levels passed their comparison with the project's.
+- `make signoff` ended with 10 steps passed and none failed.
 
-Release 1.1 is cut only by a `make signoff` that passes every step.
+Two earlier layouts of release 1.1 were not released: make-signoff-9
+failed flat timing on hold at FF from the weight inputs (-5.1 ps) and the
+record of endpoints under exceptions, and make-signoff-10 was stopped in
+its routed repair (`runs/make-signoff-9.rst`, `runs/make-signoff-10.rst`).
 
 ### Release 1.0
 
@@ -172,36 +169,27 @@ replaced by this release.
 | line and branch coverage | 90% | 100% lines, 98.9% branches | make-signoff-6, 549dd4a |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | make-signoff-6, 549dd4a |
 
-Closed: the specification and review table, the RTL of every unit (frozen
-at ba9531d), the self-checking testbench with twelve runs, coverage and
-mutants, both levels from synthesis to GDS with their whole sign-off
-(SIGNOFF PASS at every corner in both modes), flat timing of the assembled
-block, the layout, scan, reset and latency checks, and the hand-off views
-with the integration notes (`doc/integration.rst`). For release 1.1: the
-RTL of both changes with their bench runs, the corrected interface guide,
-the crossing waiver, the skew verdict of flat timing, the hand-off SDC
-comparison, and a layout of the top that passes every check of its
-sign-off but the record figure (make-signoff-9).
+Closed: the specification and review table, the RTL of every unit, the
+self-checking testbench with its twelve entries, coverage and mutants,
+both levels from synthesis to GDS with their whole sign-off (SIGNOFF PASS
+at every corner in both modes), flat timing of the assembled block, the
+layout, scan, reset and latency checks, and the hand-off views with the
+integration notes (`doc/integration.rst`), for release 1.0 (make-signoff-6)
+and release 1.1 (make-signoff-11). Release 1.1 also closes the accept
+rule, the stream handshakes at a core reset with their bench runs, the
+interface guide's reset window and COMMIT_PENDING windows, the PASS_COUNT
+crossing waiver and flat timing's skew verdict at both corners.
 
 Open:
 
-- Release 1.1 is not cut: in make-signoff-9 the top's sign-off failed on
-  the recorded count of endpoints under exceptions alone (2,004 is now
-  recorded), and flat timing failed on hold at FF from the weight inputs
-  (-5.1 ps, above). make-signoff-10's routed repair did not route clean
-  with hold buffers for the weight inputs. The flow at f3e812d takes out
-  the leaf trim stages before their capture registers instead (tried
-  without a route: least weight-input hold at FF 9.4 to 17.7 ps, about
-  2 ps over flat timing's offset), and delays the early tiles (the flow's
-  count of the skew across the block at SS 91.4 to 85.2 ps on the same
-  database). Next: `make signoff` from an empty build folder at that flow
-  (about 5 h 30 min); if flat timing still misses hold from the weight
-  inputs, the six registers not behind a leaf trim stage (`in_mode`,
-  `pass_end`, `word_link`, `in_final`, `state`, `in_last`, 16.2 to
-  21.6 ps of hold at FF in sign-off's terms) are the ones to look at.
 - The result-stream limit below K = 128 (above), in `signoff/pending`.
-- The weight inputs' setup margin at SS is small: 6.9 ps in sign-off and
-  6.7 ps in flat timing, against the 470 ps budget outside the block.
+- Hold at FF is thin: +5.5 ps in the top's sign-off and +2.6 ps in flat
+  timing (`weight_tdata[117]` into `u_feeder.in_data[117]`), in
+  make-signoff-11. Flat timing counts the input budgets from the whole
+  block's mean clock arrival, which in that run lay 4.9 ps before the
+  top's at FF and 10.3 ps after it at SS, since the tiles' registers run
+  late at SS. The weight inputs' own setup margin at SS was not read out
+  in that run; the worst setup path at SS (+16.7 ps) is inside the feeder.
 - The tiles' timing models are optimistic against flat timing by up to
   55.5 ps of setup and 34.4 ps of hold on the paths across a tile's edge
   (`scripts/model_vs_flat.sh` on make-signoff-6, integration notes), so
@@ -221,11 +209,6 @@ Open:
   input rules, from the all-zero state and from the first cycle of the
   tile's reset (`doc/verification.rst`). Sign-off still counts it as a
   survivor.
-- Four port-path registers of the loader (`u_loader.bank_data`) are
-  36.8 ps from the mean clock arrival at SS by the flow's count, under the
-  limit of 47.15 ps, with no leaf near the mean within 40 um.
-- Hold at FF in the top's sign-off is +2.5 ps (make-signoff-9), less than
-  release 1.0's +4.3 ps.
 - Each route of the routed repair and the touch-up takes 33 to 39 minutes
   for 10 to 336 nets, because the router's first pass works over the whole
   top.
