@@ -171,8 +171,8 @@ passed their comparison::
 
 (the time is that of the last start, from 20:04 UTC).
 
-What was not run
-----------------
+Notes
+-----
 
 - The flat timing figures of the detailed route and of the routed
   repair's first round above come from this run's own script run by hand
@@ -181,4 +181,7 @@ What was not run
   repair's first-round database, not from the final one; the final sign-off
   compared it and passed.
 - The weight inputs' own setup margin at SS was not read out.
-- ``signoff run --release`` on the run's databases ran after ``make signoff`` (results below).
+- ``signoff run --release`` on the run's databases ran after ``make signoff``
+  at efeecf8's stage inputs (own out folders): SIGNOFF PASS svb (30 passed)
+  and SIGNOFF PASS svb_tile (28 passed). The tile's first such run, on one
+  core, was stopped after 23 items and run again on 14 threads.

@@ -100,7 +100,9 @@ above, and started again from the detailed route.
   check pass. The hand-off step wrote the views of both levels into
   `build/handoff` with a `MANIFEST` of 19 SHA-256 sums, and the stand-alone
   SDCs of both levels passed their comparison with the project's.
-- `make signoff` ended with 10 steps passed and none failed.
+- `make signoff` ended with 10 steps passed and none failed, and
+  `signoff run --release` on the run's databases gave SIGNOFF PASS for
+  `svb` (30 passed) and `svb_tile` (28 passed).
 
 Two earlier layouts of release 1.1 were not released: make-signoff-9
 failed flat timing on hold at FF from the weight inputs (-5.1 ps) and the
